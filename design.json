@@ -1,0 +1,27 @@
+{
+  "top": "scu",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "scu_tb",
+    "files": ["tb/*.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases/ref_layer"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/scu_ref.py",
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/scu_func.sdc", "constraints/scu_shift.sdc"]},
+  "goal": {"figure": "bench_hit_pairs_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
