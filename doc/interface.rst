@@ -393,8 +393,10 @@ A layer runs as follows. You write the base addresses and ``OFFSET_COUNT``,
 then ``CONTROL`` with ``START`` set, and ``INVALIDATE`` too when the feature
 memory has changed since the last layer. ``START`` sets ``BUSY``, clears
 ``DONE``, starts the weight fetch of offsets 0 and 1 and raises
-``pair_ready``. When every pair of offset ``OFFSET_COUNT - 1`` has been
-accumulated, the SCU writes back every dirty output row, clears the output
+``pair_ready``. When the last word of offset ``OFFSET_COUNT - 1`` has been
+taken and every pair of the layer has been accumulated (the pick reorders
+pairs, so the last pair taken is not always the last one written), the SCU
+writes back every dirty output row, clears the output
 cache, waits for the last write response, clears ``BUSY`` and sets ``DONE``.
 Then every result of the layer is in memory. With ``OFFSET_COUNT`` zero,
 ``START`` sets ``DONE`` at once and no pair is taken.

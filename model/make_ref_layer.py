@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Reference layer generator"""
+
+import os
+import random
+import sys
+
+import numpy as np
+
+import scu_ref
+from scu_ref import encode_pair
+
+SEED = 1
+INPUT_ROWS = 4096
+OUTPUT_ROWS = 512
+OFFSETS = 4
+EMPTY_OFFSET = 2
+PAIRS_PER_OFFSET = {0: 220, 1: 200, 3: 170}
+NO_WORK_WORDS = {1: 3, 3: 2}
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+TARGET = os.path.join(HERE, "..", "tests", "cases", "ref_layer")
+
+
+def feature_set(row):
+    return (row >> 2) & 255
+
+
+def output_index(row):
+    return row & 127
+
+
+def make_pools(rng):
+    # Pick hot feature lines, some of them shared by two to four tags
+    in_pool = []
+    for line in rng.sample(range(256), 24):
+        tags = rng.sample(range(4), rng.choice([1, 1, 2, 3, 4]))
+        for tag in tags:
+            for row_in_line in rng.sample(range(4), rng.choice([1, 2, 4])):
+                in_pool.append((tag << 10) | (line << 2) | row_in_line)
+    in_pool += [0, 1024, 2048, 3072]
+
+    # Pick output rows, some sharing an index
+    out_pool = []
+    for index in rng.sample(range(128), 40):
+        for tag in rng.sample(range(4), rng.choice([1, 1, 2, 4])):
+            out_pool.append((tag << 7) | index)
+    out_pool += [0x05, 0x85]
+    return in_pool, out_pool
+
+
+def offset_pairs(rng, count, in_pool, out_pool):
+    pairs = []
+    while len(pairs) < count:
+        kind = rng.random()
+        if kind < 0.08:
+            # Same output row at distance one and two
+            out_a, out_b = rng.choice(out_pool), rng.choice(out_pool)
+            pairs += [(rng.choice(in_pool), out_a), (rng.choice(in_pool), out_a),
+                      (rng.choice(in_pool), out_b), (rng.choice(in_pool), out_a)]
+        elif kind < 0.13:
+            # Output conflict right behind a hit to the victim
+            index = rng.randrange(128)
+            pairs += [(rng.choice(in_pool), index), (rng.choice(in_pool), index | 0x80),
+                      (rng.choice(in_pool), index)]
+        elif kind < 0.18:
+            # Feature conflict in one set, then the first row again
+            line = rng.randrange(256)
+            row = (line << 2) | rng.randrange(4)
+            pairs += [(row, rng.choice(out_pool)), (row | 1024, rng.choice(out_pool)),
+                      (row, rng.choice(out_pool))]
+        elif kind < 0.25:
+            pairs.append((rng.randrange(INPUT_ROWS), rng.randrange(OUTPUT_ROWS)))
+        else:
+            pairs.append((rng.choice(in_pool), rng.choice(out_pool)))
+    return pairs[:count]
+
+
+def make_words(rng, in_pool, out_pool):
+    words = []
+    for offset in range(OFFSETS):
+        if offset == EMPTY_OFFSET:
+            words.append(encode_pair(0, 0, no_work=True, last=True))
+            continue
+        pairs = offset_pairs(rng, PAIRS_PER_OFFSET[offset], in_pool, out_pool)
+        offset_words = [encode_pair(i, o) for i, o in pairs]
+        for _ in range(NO_WORK_WORDS.get(offset, 0)):
+            # Give no-work words nonzero row fields, which must be ignored
+            filler = encode_pair(rng.randrange(INPUT_ROWS), rng.randrange(OUTPUT_ROWS), no_work=True)
+            offset_words.insert(rng.randrange(1, len(offset_words)), filler)
+        offset_words[-1] |= 1 << scu_ref.LAST_BIT
+        words += offset_words
+    return words
+
+
+def make_out_init(np_rng):
+    out_init = np_rng.integers(-(1 << 20), 1 << 20, (OUTPUT_ROWS, 8), dtype=np.int64)
+
+    # Start some rows near both ends of the INT32 range so that sums wrap
+    for row in range(0, OUTPUT_ROWS, 32):
+        out_init[row] = (1 << 31) - 1 - np_rng.integers(0, 40000, 8)
+        out_init[row + 1] = -(1 << 31) + np_rng.integers(0, 40000, 8)
+    out_init[0x05] = (1 << 31) - 1 - np_rng.integers(0, 40000, 8)
+    out_init[0x85] = -(1 << 31) + np_rng.integers(0, 40000, 8)
+    return out_init
+
+
+def count_wraps(features, weights, out_init, pairs):
+    exact = out_init.copy()
+    for offset, in_row, out_row in pairs:
+        exact[out_row] += weights[offset].astype(np.int64) @ features[in_row].astype(np.int64)
+    return int(np.count_nonzero((exact > (1 << 31) - 1) | (exact < -(1 << 31))))
+
+
+def main():
+    rng = random.Random(SEED)
+    np_rng = np.random.default_rng(SEED)
+
+    print("make_ref_layer: drawing features, weights and start values")
+    features = np_rng.integers(-128, 128, (INPUT_ROWS, 8), dtype=np.int8)
+    features[7] = 127
+    features[8] = -128
+    weights = np_rng.integers(-128, 128, (OFFSETS, 8, 8), dtype=np.int8)
+    weights[0][0] = -128
+    weights[3][7] = 127
+    out_init = make_out_init(np_rng)
+
+    print("make_ref_layer: drawing the pair list")
+    in_pool, out_pool = make_pools(rng)
+    words = make_words(rng, in_pool, out_pool)
+    pairs, left = scu_ref.pairs_from_words(words, OFFSETS)
+    assert left == 0
+    expected = scu_ref.replay(features, weights, out_init, pairs)
+    wraps = count_wraps(features, weights, out_init, pairs)
+
+    os.makedirs(TARGET, exist_ok=True)
+    generated = f"Generated by model/make_ref_layer.py (seed {SEED}). Do not edit."
+    scu_ref.write_hex(os.path.join(TARGET, "features.hex"),
+                      [scu_ref.pack_lanes(row, 8) for row in features], 16,
+                      [generated, f"Input rows 0 to {INPUT_ROWS - 1}, channel i in bits 8i+7:8i."])
+    scu_ref.write_hex(os.path.join(TARGET, "weights.hex"),
+                      [scu_ref.pack_lanes(w.reshape(64), 8) for w in weights], 128,
+                      [generated, f"Offsets 0 to {OFFSETS - 1}, W[k][o][i] in bits 8(8o+i)+7:8(8o+i)."])
+    scu_ref.write_hex(os.path.join(TARGET, "pairs.hex"), words, 16,
+                      [generated, f"{len(words)} pair words in send order."])
+    scu_ref.write_hex(os.path.join(TARGET, "out_init.hex"), scu_ref.outputs_to_hex(out_init), 64,
+                      [generated, f"Output rows 0 to {OUTPUT_ROWS - 1} before START, channel o in bits 32o+31:32o."])
+    scu_ref.write_hex(os.path.join(TARGET, "out_expected.hex"), scu_ref.outputs_to_hex(expected), 64,
+                      [generated, f"Output rows 0 to {OUTPUT_ROWS - 1} after DONE."])
+
+    touched = len({p[2] for p in pairs})
+    lines = len({p[1] >> 2 for p in pairs})
+    print(f"make_ref_layer: {len(words)} words, {len(pairs)} pairs, {lines} feature lines, "
+          f"{touched} output rows, {wraps} wrapped sums")
+    print(f"make_ref_layer: wrote {os.path.normpath(TARGET)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
