@@ -143,8 +143,8 @@ from 0 to 7::
 with INT8 operands and INT32 two's-complement wraparound. Any order of the
 pairs gives the same result.
 
-``pair_ready`` is low while ``rst_n`` is low, after reset until software
-writes ``START``, and from the edge that takes the last word of the final
+``pair_ready`` is low from the third ``clk`` edge after ``rst_n`` falls
+(see Resets), after reset until software writes ``START``, and from the edge that takes the last word of the final
 offset (``OFFSET_COUNT - 1``) until the next ``START``. It also drops while
 the SCU waits for weights or for room in its window. The port never takes a
 word while the logic behind it is in reset.
@@ -391,7 +391,8 @@ Registers are 32 bits wide and live in the ``clk`` domain. Reset clears them.
 
 A layer runs as follows. You write the base addresses and ``OFFSET_COUNT``,
 then ``CONTROL`` with ``START`` set, and ``INVALIDATE`` too when the feature
-memory has changed since the last layer. ``START`` sets ``BUSY``, clears
+memory or ``FEATURE_BASE`` has changed since the last layer, because the tags
+hold no base address. ``START`` sets ``BUSY``, clears
 ``DONE``, starts the weight fetch of offsets 0 and 1 and raises
 ``pair_ready``. When the last word of offset ``OFFSET_COUNT - 1`` has been
 taken and every pair of the layer has been accumulated (the pick reorders
@@ -419,8 +420,10 @@ Where requests meet
    * - two pairs to one input row or one feature line
      - the line is fetched once; both pairs use it
    * - a pair to a feature set whose line is being replaced for another tag
-     - the pair waits until the new line is installed, then looks up again
-   * - a miss whose victim line is still needed by an earlier pair
+     - the pair waits as a miss and is served by a fill of its own after the
+       new line is installed
+   * - a miss whose victim line is still needed by a pair that has not yet
+       read its bank
      - the fill is requested only after every such pair has read the line
    * - an output row conflict (same index, other row)
      - the pair waits; the dirty victim is written back and the new row read;
@@ -428,7 +431,7 @@ Where requests meet
    * - a refill of a row whose write-back has no B response yet
      - the refill waits for that B response
    * - feature fill data against a hit stream
-     - the fill waits in the install register for at most 4 cycles;
+     - the fill waits in the install register for at most 2 cycles;
        ``rready`` is low only while that register is full
    * - weights for offset ``k + 2``
      - pairs of offset ``k + 2`` wait until every pair of offset ``k`` has
@@ -454,12 +457,15 @@ Resets
      - Every AXI valid and ready output falls at once, because ``rst_n`` is
        also ARESETn of the router port. The job is abandoned: the caches,
        window, miss registers and registers are cleared, and outstanding
-       AXI transfers are forgotten on both sides. ``pair_ready`` falls on the
-       second ``clk`` edge after ``rst_n`` falls, together with the internal
-       reset, and stays low until the next ``START``. The ring keeps
-       forwarding and answers requests for this unit with ``CORE_RESET``.
-       Software restarts the kernel-map unit's list before it writes
-       ``START``.
+       AXI transfers are forgotten on both sides. The internal reset is
+       asserted synchronously and takes effect on the third ``clk`` edge
+       after ``rst_n`` falls. ``pair_ready`` is cleared on that edge and stays
+       low until the next ``START``; a word taken on the first or second edge
+       belongs to the abandoned job. The ring keeps forwarding and answers
+       requests for this unit with ``CORE_RESET``. Before ``START``, software
+       restarts the kernel-map unit's list, rewrites the registers and
+       restores the starting values of the output rows, because rows written
+       back before the reset hold partial sums.
    * - ``ring_rst_n`` alone
      - 16 ns, with ``clk`` and ``ring_clk`` running
      - ``ring_out_valid`` falls at once. A request being handed to ``clk``
@@ -468,11 +474,13 @@ Resets
        rising ``ring_clk`` edge after ``ring_rst_n`` rises; a word that
        arrives on the first or second edge is dropped.
    * - both
-     - 16 ns
+     - 16 ns, with ``clk`` and ``ring_clk`` running
      - both of the above
 
 The first access after a reset: a pair offered in the first cycle after
 ``rst_n`` rises is not taken (``pair_ready`` is low until ``START``). A ring
 word on the third ``ring_clk`` edge after ``ring_rst_n`` rises is served.
-A ``READ`` in the first ``clk`` cycles after ``rst_n`` rises is served once
-the core reset has ended, four ``clk`` edges after ``rst_n`` rises.
+The core reset ends on the fourth ``clk`` edge after ``rst_n`` rises. The
+node learns this through a two-flop synchronizer on ``ring_clk``, so a ring
+request for this unit is answered ``CORE_RESET`` for up to 14 ns after
+``rst_n`` rises and is served from then on.
