@@ -143,7 +143,7 @@ from 0 to 7::
 with INT8 operands and INT32 two's-complement wraparound. Any order of the
 pairs gives the same result.
 
-``pair_ready`` is low from the third ``clk`` edge after ``rst_n`` falls
+``pair_ready`` is low from the second ``clk`` edge after ``rst_n`` falls
 (see Resets), after reset until software writes ``START``, and from the edge that takes the last word of the final
 offset (``OFFSET_COUNT - 1``) until the next ``START``. It also drops while
 the SCU waits for weights or for room in its window. The port never takes a
@@ -458,10 +458,11 @@ Resets
        also ARESETn of the router port. The job is abandoned: the caches,
        window, miss registers and registers are cleared, and outstanding
        AXI transfers are forgotten on both sides. The internal reset is
-       asserted synchronously and takes effect on the third ``clk`` edge
-       after ``rst_n`` falls. ``pair_ready`` is cleared on that edge and stays
-       low until the next ``START``; a word taken on the first or second edge
-       belongs to the abandoned job. The ring keeps forwarding and answers
+       asserted synchronously on the second ``clk`` edge after ``rst_n``
+       falls and clears the logic on the next edge. ``pair_ready`` falls on
+       the second edge, so no word is taken while the logic is in reset, and
+       stays low until the next ``START``. A word taken on the first or
+       second edge belongs to the abandoned job. The ring keeps forwarding and answers
        requests for this unit with ``CORE_RESET``. Before ``START``, software
        restarts the kernel-map unit's list, rewrites the registers and
        restores the starting values of the output rows, because rows written
