@@ -49,7 +49,9 @@ module scu #(
 
   input  logic         scan_en,
   input  logic         scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [16:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [16:0]  scan_out
 );
 
@@ -110,7 +112,9 @@ module scu #(
   // Registers and layer control
   logic        layer_start;
   logic        invalidate;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        layer_busy;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [39:5] feature_base;
   logic [39:6] weight_base;
   logic [39:5] output_base;
@@ -146,15 +150,12 @@ module scu #(
     .axi_error     (axi_error)
   );
 
-  // Front end: ingress, scheduler, feature cache, weights and AXI master.
-  // The signals below cross into the output cache and the MAC array.
-
   // Picked pair at the output tag stage (cycle 4)
   logic        issue_valid;
   logic [23:0] issue_out_row;
   logic        issue_hold;
 
-  // Feature row at cycle 5
+  // Feature row, registered at the end of cycle 5
   logic        row_valid;
   logic [63:0] row_data;
   logic        row_bank;
@@ -184,16 +185,168 @@ module scu #(
 
   assign pipe_idle = front_idle && ocache_idle;
 
-  scu_front #(
+  // Ingress
+  logic [1:0]   bank_open;
+  logic         offset_close;
+  logic         lookup_valid;
+  logic         lookup_ready;
+  logic [23:0]  lookup_row;
+  logic [23:0]  lookup_out_row;
+  logic         lookup_weight_bank;
+  logic         ingress_idle;
+
+  scu_pair_in u_pair_in (
+    .clk                (clk),
+    .reset              (core_reset),
+    .pair_valid         (pair_valid),
+    .pair_ready         (pair_ready),
+    .pair_data          (pair_data),
+    .layer_start        (layer_start),
+    .offset_count       (offset_count),
+    .ingress_done       (ingress_done),
+    .bank_open          (bank_open),
+    .offset_close       (offset_close),
+    .lookup_valid       (lookup_valid),
+    .lookup_ready       (lookup_ready),
+    .lookup_row         (lookup_row),
+    .lookup_out_row     (lookup_out_row),
+    .lookup_weight_bank (lookup_weight_bank),
+    .ingress_idle       (ingress_idle)
+  );
+
+  // Weights
+  logic         wgt_req_valid;
+  logic         wgt_req_ready;
+  logic [7:0]   wgt_req_offset;
+  logic         wgt_data_valid;
+  logic         wgt_data_beat;
+  logic [255:0] wgt_data;
+  logic         weights_idle;
+
+  scu_weights u_weights (
+    .clk            (clk),
+    .reset          (core_reset),
+    .scan_en        (scan_en),
+    .layer_start    (layer_start),
+    .offset_count   (offset_count),
+    .pair_sent      (lookup_valid && lookup_ready),
+    .offset_close   (offset_close),
+    .pair_bank      (lookup_weight_bank),
+    .mult_done      (mult_done),
+    .mult_done_bank (mult_done_bank),
+    .bank_open      (bank_open),
+    .wgt_req_valid  (wgt_req_valid),
+    .wgt_req_ready  (wgt_req_ready),
+    .wgt_req_offset (wgt_req_offset),
+    .wgt_data_valid (wgt_data_valid),
+    .wgt_data_beat  (wgt_data_beat),
+    .wgt_data       (wgt_data),
+    .weights0       (weights0),
+    .weights1       (weights1),
+    .weights_idle   (weights_idle)
+  );
+
+  // Scheduler
+  logic         tag_read;
+  logic [7:0]   tag_read_set;
+  logic         line_valid;
+  logic [13:0]  line_tag;
+  logic         tag_write;
+  logic [7:0]   tag_write_set;
+  logic [13:0]  tag_write_tag;
+  logic         fill_req_valid;
+  logic         fill_req_ready;
+  logic [2:0]   fill_req_id;
+  logic [21:0]  fill_req_line;
+  logic         install_pending;
+  logic         install_done;
+  logic [2:0]   install_id;
+  logic [7:0]   install_set;
+  logic [7:0]   issue_set;
+  logic [1:0]   issue_feature_bank;
+  logic         issue_weight_bank;
+  logic         sched_idle;
+
+  scu_sched #(
     .COLUMNS (COLUMNS)
-  ) u_front (
+  ) u_sched (
+    .clk                (clk),
+    .reset              (core_reset),
+    .scan_en            (scan_en),
+    .lookup_valid       (lookup_valid),
+    .lookup_ready       (lookup_ready),
+    .lookup_row         (lookup_row),
+    .lookup_out_row     (lookup_out_row),
+    .lookup_weight_bank (lookup_weight_bank),
+    .tag_read           (tag_read),
+    .tag_read_set       (tag_read_set),
+    .line_valid         (line_valid),
+    .line_tag           (line_tag),
+    .tag_write          (tag_write),
+    .tag_write_set      (tag_write_set),
+    .tag_write_tag      (tag_write_tag),
+    .fill_req_valid     (fill_req_valid),
+    .fill_req_ready     (fill_req_ready),
+    .fill_req_id        (fill_req_id),
+    .fill_req_line      (fill_req_line),
+    .install_pending    (install_pending),
+    .install_done       (install_done),
+    .install_id         (install_id),
+    .install_set        (install_set),
+    .issue_valid        (issue_valid),
+    .issue_hold         (issue_hold),
+    .issue_out_row      (issue_out_row),
+    .issue_set          (issue_set),
+    .issue_feature_bank (issue_feature_bank),
+    .issue_weight_bank  (issue_weight_bank),
+    .sched_idle         (sched_idle)
+  );
+
+  // Feature cache
+  logic         fill_data_valid;
+  logic         fill_data_ready;
+  logic [2:0]   fill_data_id;
+  logic [255:0] fill_data;
+  logic         fcache_idle;
+
+  scu_fcache u_fcache (
+    .clk                (clk),
+    .reset              (core_reset),
+    .scan_en            (scan_en),
+    .invalidate         (invalidate),
+    .tag_read           (tag_read),
+    .tag_read_set       (tag_read_set),
+    .line_valid         (line_valid),
+    .line_tag           (line_tag),
+    .tag_write          (tag_write),
+    .tag_write_set      (tag_write_set),
+    .tag_write_tag      (tag_write_tag),
+    .issue_valid        (issue_valid),
+    .issue_hold         (issue_hold),
+    .issue_set          (issue_set),
+    .issue_feature_bank (issue_feature_bank),
+    .issue_weight_bank  (issue_weight_bank),
+    .fill_data_valid    (fill_data_valid),
+    .fill_data_ready    (fill_data_ready),
+    .fill_data_id       (fill_data_id),
+    .fill_data          (fill_data),
+    .install_pending    (install_pending),
+    .install_done       (install_done),
+    .install_id         (install_id),
+    .install_set        (install_set),
+    .row_valid          (row_valid),
+    .row_data           (row_data),
+    .row_bank           (row_bank),
+    .fcache_idle        (fcache_idle)
+  );
+
+  // AXI master
+  logic         axi_idle;
+
+  scu_axi u_axi (
     .clk               (clk),
     .reset             (core_reset),
     .rst_async_n       (core_rst_async_n),
-    .scan_en           (scan_en),
-    .pair_valid        (pair_valid),
-    .pair_ready        (pair_ready),
-    .pair_data         (pair_data),
     .m_axi_awid        (m_axi_awid),
     .m_axi_awaddr      (m_axi_awaddr),
     .m_axi_awlen       (m_axi_awlen),
@@ -223,25 +376,23 @@ module scu #(
     .m_axi_rlast       (m_axi_rlast),
     .m_axi_rvalid      (m_axi_rvalid),
     .m_axi_rready      (m_axi_rready),
-    .layer_start       (layer_start),
-    .invalidate        (invalidate),
     .feature_base      (feature_base),
     .weight_base       (weight_base),
     .output_base       (output_base),
-    .offset_count      (offset_count),
-    .ingress_done      (ingress_done),
-    .front_idle        (front_idle),
-    .axi_error         (axi_error),
-    .issue_valid       (issue_valid),
-    .issue_out_row     (issue_out_row),
-    .issue_hold        (issue_hold),
-    .row_valid         (row_valid),
-    .row_data          (row_data),
-    .row_bank          (row_bank),
-    .weights0          (weights0),
-    .weights1          (weights1),
-    .mult_done         (mult_done),
-    .mult_done_bank    (mult_done_bank),
+    .fill_req_valid    (fill_req_valid),
+    .fill_req_ready    (fill_req_ready),
+    .fill_req_id       (fill_req_id),
+    .fill_req_line     (fill_req_line),
+    .fill_data_valid   (fill_data_valid),
+    .fill_data_ready   (fill_data_ready),
+    .fill_data_id      (fill_data_id),
+    .fill_data         (fill_data),
+    .wgt_req_valid     (wgt_req_valid),
+    .wgt_req_ready     (wgt_req_ready),
+    .wgt_req_offset    (wgt_req_offset),
+    .wgt_data_valid    (wgt_data_valid),
+    .wgt_data_beat     (wgt_data_beat),
+    .wgt_data          (wgt_data),
     .wb_valid          (wb_valid),
     .wb_ready          (wb_ready),
     .wb_row            (wb_row),
@@ -251,8 +402,12 @@ module scu #(
     .refill_ready      (refill_ready),
     .refill_row        (refill_row),
     .refill_data_valid (refill_data_valid),
-    .refill_data       (refill_data)
+    .refill_data       (refill_data),
+    .axi_idle          (axi_idle),
+    .axi_error         (axi_error)
   );
+
+  assign front_idle = ingress_idle && sched_idle && fcache_idle && weights_idle && axi_idle;
 
   // MAC array
   logic                  sum_valid;
@@ -263,6 +418,7 @@ module scu #(
   ) u_mac_array (
     .clk            (clk),
     .reset          (core_reset),
+    .scan_en        (scan_en),
     .row_valid      (row_valid),
     .row_data       (row_data),
     .row_bank       (row_bank),
