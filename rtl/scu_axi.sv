@@ -114,18 +114,17 @@ module scu_axi (
   assign aw_fire = m_axi_awvalid && m_axi_awready;
   assign w_fire = m_axi_wvalid && m_axi_wready;
 
-  // ---------------------------------------------------------------
   // Write-backs
-  // ---------------------------------------------------------------
-
   logic wb_accept;
   logic b_done;
+  logic wb_pending;
+  logic [23:0] wb_pending_row;
   logic aw_valid_next;
   logic w_valid_next;
 
   assign wb_accept = wb_valid && wb_ready;
-  assign aw_valid_next = wb_accept || (aw_valid && !aw_fire);
-  assign w_valid_next = wb_accept || (w_valid && !w_fire);
+  assign aw_valid_next = wb_pending || (aw_valid && !aw_fire);
+  assign w_valid_next = wb_pending || (w_valid && !w_fire);
 
   // Count write-backs from acceptance to B
   logic [7:0] wb_count;
@@ -140,26 +139,40 @@ module scu_axi (
     end
   end
 
-  // Offer AW and W together, so W never leads AW. A new write-back is
-  // taken only into an empty stage, which keeps wb_ready a flop.
+  // Take the row and data, form the address in the next cycle, then offer
+  // AW and W together, so W never leads AW. A new write-back is taken only
+  // into an empty stage, which keeps wb_ready a flop and the address adder
+  // between flops of this unit.
   always_ff @(posedge clk) begin
     if (reset) begin
+      wb_pending <= 1'b0;
       aw_valid <= 1'b0;
       w_valid <= 1'b0;
       wb_ready <= 1'b0;
       wb_count <= 8'd0;
     end else begin
+      wb_pending <= wb_accept;
       aw_valid <= aw_valid_next;
       w_valid <= w_valid_next;
-      wb_ready <= !aw_valid_next && !w_valid_next && wb_count_next != 8'hFF;
+      wb_ready <= !wb_accept && !aw_valid_next && !w_valid_next && wb_count_next != 8'hFF;
       wb_count <= wb_count_next;
     end
   end
 
+  // Split the address add as for reads
+  logic [24:0] wb_low_sum;
+  logic [39:29] wb_high_sum;
+
+  assign wb_low_sum = {1'b0, output_base[28:5]} + {1'b0, wb_pending_row};
+  assign wb_high_sum = wb_low_sum[24] ? output_base[39:29] + 11'd1 : output_base[39:29];
+
   always_ff @(posedge clk) begin
     if (wb_accept) begin
-      m_axi_awaddr[39:5] <= output_base + 35'(wb_row);
+      wb_pending_row <= wb_row;
       m_axi_wdata <= wb_data;
+    end
+    if (wb_pending) begin
+      m_axi_awaddr[39:5] <= {wb_high_sum, wb_low_sum[23:0]};
     end
   end
 
@@ -178,9 +191,7 @@ module scu_axi (
 
   assign b_done = b_valid_in;
 
-  // ---------------------------------------------------------------
   // Read-after-write guard
-  // ---------------------------------------------------------------
 
   // Keep the rows of the four oldest outstanding write-backs in order of
   // acceptance. B responses return in that order because every AWID is 0.
@@ -236,9 +247,7 @@ module scu_axi (
     end
   end
 
-  // ---------------------------------------------------------------
   // Read requests
-  // ---------------------------------------------------------------
 
   // Hold the refill until its row is clear of write-backs
   logic        refill_pending;
@@ -300,85 +309,95 @@ module scu_axi (
 
   assign refill_ready = !refill_pending;
 
+  // Hold one fill and one weight request
+  logic        fill_hold_valid;
+  logic [2:0]  fill_hold_id;
+  logic [21:0] fill_hold_line;
+  logic        wgt_hold_valid;
+  logic [7:0]  wgt_hold_offset;
+  logic        fill_accept;
+  logic        wgt_accept;
+
+  assign fill_req_ready = !fill_hold_valid;
+  assign wgt_req_ready = !wgt_hold_valid;
+  assign fill_accept = fill_req_valid && fill_req_ready;
+  assign wgt_accept = wgt_req_valid && wgt_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (fill_accept) begin
+      fill_hold_id <= fill_req_id;
+      fill_hold_line <= fill_req_line;
+    end
+    if (wgt_accept) begin
+      wgt_hold_offset <= wgt_req_offset;
+    end
+  end
+
   // Arbitrate: refill first, because it holds the pipeline, then weights,
   // then fills. Refills and weights are one at a time, so fills cannot
   // starve.
-  logic skid_valid;
-  logic ar_room;
+  logic ar_load;
   logic wgt_go;
   logic fill_go;
-  logic ar_push;
-
-  assign ar_room = !skid_valid;
-  assign refill_go = ar_room && refill_clear;
-  assign wgt_go = ar_room && !refill_clear && wgt_req_valid;
-  assign fill_go = ar_room && !refill_clear && !wgt_req_valid && fill_req_valid;
-  assign ar_push = refill_go || wgt_go || fill_go;
-
-  assign wgt_req_ready = ar_room && !refill_clear;
-  assign fill_req_ready = ar_room && !refill_clear && !wgt_req_valid;
-
-  // Form the request
-  logic [3:0]  push_id;
-  logic [39:5] push_addr;
-  logic        push_burst;
-
-  always_comb begin
-    push_id = {1'b0, fill_req_id};
-    push_addr = feature_base + 35'(fill_req_line);
-    push_burst = 1'b0;
-    if (refill_clear) begin
-      push_id = ID_REFILL;
-      push_addr = output_base + 35'(refill_hold_row);
-    end else if (wgt_req_valid) begin
-      push_id = ID_WEIGHTS;
-      push_addr = {weight_base + 34'(wgt_req_offset), 1'b0};
-      push_burst = 1'b1;
-    end
-  end
-
-  // Skid buffer in front of the AR output register
-  logic [3:0]  skid_id;
-  logic [39:5] skid_addr;
-  logic        skid_burst;
-  logic        ar_load;
 
   assign ar_load = !ar_valid || ar_fire;
+  assign refill_go = ar_load && refill_clear;
+  assign wgt_go = ar_load && !refill_clear && wgt_hold_valid;
+  assign fill_go = ar_load && !refill_clear && !wgt_hold_valid && fill_hold_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      fill_hold_valid <= 1'b0;
+      wgt_hold_valid <= 1'b0;
       ar_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (ar_load) begin
-      ar_valid <= skid_valid || ar_push;
-      skid_valid <= 1'b0;
     end else begin
-      skid_valid <= skid_valid || ar_push;
+      fill_hold_valid <= fill_accept || (fill_hold_valid && !fill_go);
+      wgt_hold_valid <= wgt_accept || (wgt_hold_valid && !wgt_go);
+      if (ar_load) begin
+        ar_valid <= refill_clear || wgt_hold_valid || fill_hold_valid;
+      end
     end
   end
+
+  // Form the address with one adder shared by the three sources. Offsets
+  // are at most 24 bits wide, so only address bits 28:5 carry; the bits
+  // above take the base or the base plus one, which keeps the carry chain
+  // at 24 bits.
+  logic [39:5] base_select;
+  logic [23:0] offset_select;
+  logic [24:0] low_sum;
+  logic [39:29] high_sum;
+
+  always_comb begin
+    base_select = feature_base;
+    offset_select = 24'(fill_hold_line);
+    if (refill_clear) begin
+      base_select = output_base;
+      offset_select = refill_hold_row;
+    end else if (wgt_hold_valid) begin
+      base_select = {weight_base, 1'b0};
+      offset_select = {15'h0, wgt_hold_offset, 1'b0};
+    end
+  end
+
+  assign low_sum = {1'b0, base_select[28:5]} + {1'b0, offset_select};
+  assign high_sum = low_sum[24] ? base_select[39:29] + 11'd1 : base_select[39:29];
 
   always_ff @(posedge clk) begin
     if (ar_load) begin
-      if (skid_valid) begin
-        m_axi_arid <= skid_id;
-        m_axi_araddr[39:5] <= skid_addr;
-        m_axi_arlen[0] <= skid_burst;
+      m_axi_araddr[39:5] <= {high_sum, low_sum[23:0]};
+      m_axi_arlen[0] <= !refill_clear && wgt_hold_valid;
+      if (refill_clear) begin
+        m_axi_arid <= ID_REFILL;
+      end else if (wgt_hold_valid) begin
+        m_axi_arid <= ID_WEIGHTS;
       end else begin
-        m_axi_arid <= push_id;
-        m_axi_araddr[39:5] <= push_addr;
-        m_axi_arlen[0] <= push_burst;
+        m_axi_arid <= {1'b0, fill_hold_id};
       end
-    end
-    if (!ar_load && ar_push) begin
-      skid_id <= push_id;
-      skid_addr <= push_addr;
-      skid_burst <= push_burst;
     end
   end
 
-  // ---------------------------------------------------------------
   // Read data
-  // ---------------------------------------------------------------
 
   // Register the R channel. A fill beat waits here while the fill register
   // is full, which rready allows for by dropping as soon as that register
@@ -443,7 +462,7 @@ module scu_axi (
     end
   end
 
-  assign axi_idle = !ar_valid && !skid_valid && !refill_pending && read_count == 4'd0 && !fill_data_valid;
+  assign axi_idle = !ar_valid && !fill_hold_valid && !wgt_hold_valid && !refill_pending && read_count == 4'd0 && !fill_data_valid;
 
   // Report each error response, one cycle after its handshake
   always_ff @(posedge clk) begin

@@ -116,36 +116,15 @@ module scu_cfg (
   // Select the read data
   logic [31:0] read_data;
 
-  always_comb begin
-    read_data = 32'h0;
-    if (hit_id) begin
-      read_data = ID_VALUE;
-    end
-    if (hit_status) begin
-      read_data[2:0] = {error_flag, done, busy};
-    end
-    if (hit_config[FEATURE_LO]) begin
-      read_data[31:5] = feature_base[31:5];
-    end
-    if (hit_config[FEATURE_HI]) begin
-      read_data[7:0] = feature_base[39:32];
-    end
-    if (hit_config[WEIGHT_LO]) begin
-      read_data[31:6] = weight_base[31:6];
-    end
-    if (hit_config[WEIGHT_HI]) begin
-      read_data[7:0] = weight_base[39:32];
-    end
-    if (hit_config[OUTPUT_LO]) begin
-      read_data[31:5] = output_base[31:5];
-    end
-    if (hit_config[OUTPUT_HI]) begin
-      read_data[7:0] = output_base[39:32];
-    end
-    if (hit_config[OFFSETS]) begin
-      read_data[7:0] = offset_count;
-    end
-  end
+  assign read_data = ({32{hit_id}} & ID_VALUE)
+                   | ({32{hit_status}} & {29'h0, error_flag, done, busy})
+                   | ({32{hit_config[FEATURE_LO]}} & {feature_base[31:5], 5'h0})
+                   | ({32{hit_config[FEATURE_HI]}} & {24'h0, feature_base[39:32]})
+                   | ({32{hit_config[WEIGHT_LO]}} & {weight_base[31:6], 6'h0})
+                   | ({32{hit_config[WEIGHT_HI]}} & {24'h0, weight_base[39:32]})
+                   | ({32{hit_config[OUTPUT_LO]}} & {output_base[31:5], 5'h0})
+                   | ({32{hit_config[OUTPUT_HI]}} & {24'h0, output_base[39:32]})
+                   | ({32{hit_config[OFFSETS]}} & {24'h0, offset_count});
 
   // Register the response, held while ack is high
   logic response_clk;

@@ -84,28 +84,34 @@ module scu_ring_node (
       out_data_next = {OP_CORE_RESET, 4'h0, in_addr, 32'h0};
     end else if (take) begin
       out_valid_next = 1'b0;
+      out_data_next = 48'h0;
     end else if (in_request) begin
       out_data_next = {in_op, in_hop - 4'h1, in_addr, in_data};
     end else if (send) begin
       out_data_next = {req_op, 4'h0, req_addr, req_data};
     end else if (!ring_in_valid) begin
       out_valid_next = 1'b0;
+      out_data_next = 48'h0;
     end
   end
 
-  logic out_valid;
+  logic        out_valid;
+  logic [47:0] out_data;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_async_n) begin
       out_valid <= 1'b0;
+      out_data <= 48'h0;
     end else begin
       out_valid <= out_valid_next;
+      out_data <= out_data_next;
     end
-    ring_out_data <= out_data_next;
   end
 
-  // Drop the output at once when the ring reset is asserted
+  // Drop the output at once when the ring reset is asserted. The data is
+  // zero in every empty slot, the part-cycle after assertion included.
   assign ring_out_valid = out_valid && ring_rst_async_n;
+  assign ring_out_data = ring_rst_async_n ? out_data : 48'h0;
 
   // Track the held request and its answer
   always_ff @(posedge ring_clk) begin

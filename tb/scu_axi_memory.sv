@@ -65,15 +65,12 @@ module scu_axi_memory (
   int w_count = 0;
   int b_count = 0;
   int r_beats = 0;
-  int r_errors_sent = 0;
-  int b_errors_sent = 0;
   int r_errors_taken = 0;
   int b_errors_taken = 0;
-  longint last_r_cycle = -100;
   longint last_fill_cycle = -100;
   int edges_since_release = 0;
 
-  // Contents by 32-byte line; lines never written read a fixed pattern
+  // Contents by 32-byte line, a fixed pattern where never written
   logic [255:0] lines [logic [34:0]];
 
   // Reads waiting for R, oldest first
@@ -86,16 +83,18 @@ module scu_axi_memory (
   int           next_tag = 1;
   int           outstanding [16];
 
-  // Writes: accepted AWs, then whole writes waiting for B
+  // Accepted AWs and W beats, then whole writes waiting for B
   logic [39:0]  aw_queue [$];
   logic [255:0] w_queue [$];
   logic [39:0]  write_addr [$];
   logic [255:0] write_data [$];
   longint       write_due [$];
 
-  // R beat on the channel
+  // Handshakes since the last reset
   int aw_taken = 0;
   int w_taken = 0;
+
+  // Beats on the R and B channels
   int r_tag = 0;
   bit r_taken = 0;
   bit b_taken = 0;
@@ -324,7 +323,6 @@ module scu_axi_memory (
       r_taken = 1;
       r_beats++;
       if (rresp != 2'b00) r_errors_taken++;
-      last_r_cycle = cycle;
       if (rid <= 4'd7) last_fill_cycle = cycle;
       foreach (read_tag[i]) begin
         if (read_tag[i] == r_tag) begin
@@ -428,7 +426,6 @@ module scu_axi_memory (
           rresp = 2'b00;
           if (percent(r_error)) begin
             rresp = error_code();
-            r_errors_sent++;
           end
         end else begin
           rid = 4'(random64());
@@ -449,7 +446,6 @@ module scu_axi_memory (
           bresp = 2'b00;
           if (percent(b_error)) begin
             bresp = error_code();
-            b_errors_sent++;
           end
         end
       end

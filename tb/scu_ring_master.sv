@@ -46,7 +46,6 @@ module scu_ring_master (
   int words_forwarded = 0;
   int own_responses = 0;
   int inserted_responses = 0;
-  int held_slots_max = 0;
 
   // Words waiting for a slot, with their tickets (0 for a word that is not a request to this node)
   logic [47:0] send_queue [$];
@@ -54,7 +53,6 @@ module scu_ring_master (
   int          next_ticket = 1;
   int          ticket_state [int];
   logic [47:0] ticket_response [int];
-  longint      ticket_edge [int];
 
   // Word on ring_in
   int in_ticket = 0;
@@ -198,7 +196,6 @@ module scu_ring_master (
                            held_addr, held_age));
             held_late = 1;
           end
-          if (held_slots > held_slots_max) held_slots_max = held_slots;
           if (held_slots > response_limit) begin
             fail($sformatf("no response to the request at %h after %0d empty slots", held_addr, held_slots));
             answer(held_ticket, '0);
@@ -301,7 +298,7 @@ module scu_ring_master (
     ring_in_data = '0;
   end
 
-  // Drop everything on ring reset; the master shares it
+  // Drop every word on ring reset, which the master shares
   always @(negedge ring_rst_n) begin
     send_queue.delete();
     send_ticket.delete();

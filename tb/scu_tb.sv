@@ -214,6 +214,8 @@ module scu_tb;
   int          refill_count [int];
   int          writeback_count [int];
   bit          lines_used [int];
+  int          resident [int];
+  int          resident_at_start [int];
 
   // Pair source
   logic [63:0] pair_queue [$];
@@ -396,6 +398,7 @@ module scu_tb;
     layer_final_taken = 0;
     window_open = 0;
     feature_cold = 1;
+    resident.delete();
     reg_feature_lo = '0;
     reg_feature_hi = '0;
     reg_weight_lo = '0;
@@ -428,6 +431,7 @@ module scu_tb;
         fail($sformatf("feature fill of %h, a line that no taken pair uses", address));
       end else begin
         fill_count[index] = fill_count.exists(index) ? fill_count[index] + 1 : 1;
+        resident[index & 255] = index;
       end
       if (window_open) fail($sformatf("feature fill of line %0d inside the hit-only window", index));
     end else if (id == 4'd8) begin
@@ -667,6 +671,8 @@ module scu_tb;
     writeback_count.delete();
     lines_used.delete();
     if (invalidate) feature_cold = 1;
+    if (feature_cold) resident.delete();
+    resident_at_start = resident;
     layer_feature_cold = feature_cold;
     feature_cold = 0;
     layer_final_taken = count == 0;
@@ -741,6 +747,9 @@ module scu_tb;
       foreach (lines_used[line]) begin
         int fills;
         fills = fill_count.exists(line) ? fill_count[line] : 0;
+        if (resident_at_start.exists(line & 255) && resident_at_start[line & 255] == line && fills != 0) begin
+          fail($sformatf("feature line %0d fetched again with no reset or INVALIDATE since it was filled", line));
+        end
         if (fills > 1 || (layer_feature_cold && fills != 1)) begin
           fail($sformatf("feature line %0d fetched %0d times in a layer with no feature conflict (cold %0b)", line,
                          fills, layer_feature_cold));
@@ -886,29 +895,10 @@ module scu_tb;
     for (int i = 0; i < count; i++) rows.push_back((random_below(1 << 17) << 7) | indexes[i]);
   endtask
 
-  task automatic wait_pairs_sent(input int limit_cycles);
-    longint start;
-    start = cycle;
-    while (pair_queue.size() > 0 && cycle - start < limit_cycles) @(posedge clk);
-  endtask
-
   // Resets
-
-  task automatic core_reset(input real low_ns);
-    note($sformatf("rst_n low for %0.1f ns", low_ns));
-    rst_n = 0;
-    #(low_ns);
-    rst_n = 1;
-  endtask
 
   task automatic wait_core_ready();
     while (release_edges < 6) @(posedge clk);
-  endtask
-
-    task automatic ring_reset(input real low_ns);
-    ring_rst_n = 0;
-    #(low_ns);
-    ring_rst_n = 1;
   endtask
 
   task automatic wait_ring_ready();
@@ -937,6 +927,9 @@ module scu_tb;
     $display("%s: %0d cycles, %0d pairs taken, %0d ring words forwarded, %0d own-slot and %0d inserted responses",
              test_name, cycle, pairs_taken_total, u_ring.words_forwarded, u_ring.own_responses,
              u_ring.inserted_responses);
+    $display("%s: %0d AR, %0d R beats, %0d AW, %0d W, %0d B, %0d R and %0d B error responses", test_name,
+             u_memory.ar_count, u_memory.r_beats, u_memory.aw_count, u_memory.w_count, u_memory.b_count,
+             u_memory.r_errors_taken, u_memory.b_errors_taken);
     $display("FIGURE cycles %0d", cycle);
     if (total == 0) begin
       $display("BENCH PASS");
@@ -1210,6 +1203,14 @@ module scu_tb;
     end_offset();
     model_case("refill before B", 1);
 
+    // More write-backs waiting for B than the refill guard holds
+    u_memory.b_fixed = 60;
+    for (int i = 0; i < 8; i++) add_pair(16 + 4 * i, 60 + i, 0);
+    for (int i = 0; i < 8; i++) add_pair(16 + 4 * i, (60 + i) | 128, i == 0 ? 30 : 0);
+    for (int i = 0; i < 8; i++) add_pair(16 + 4 * i, 60 + i, 0);
+    end_offset();
+    model_case("eight write-backs waiting for B", 1);
+
     // Back-to-back pairs to one row, hits only after a warm-up
     add_pair(16, 50, 0);
     add_pair(20, 51, 0);
@@ -1223,11 +1224,6 @@ module scu_tb;
     add_pair(16, 52, 0);
     end_offset();
     model_case("back-to-back pairs to one row", 1);
-  endtask
-
-  task automatic add_noisy_word(input logic [63:0] word, input int wait_cycles);
-    word[61:48] = 14'(random64());
-    add_word(word, wait_cycles);
   endtask
 
   task automatic test_offsets();
@@ -1445,8 +1441,9 @@ module scu_tb;
     set_bases(feature_second, random_base(8'h26, 6'h3F), random_base(8'h36, 6'h1F), 2, 0);
     run_layer(0, 20000);
 
-    // INVALIDATE alone, then a layer that must fetch every line again
-    note("INVALIDATE alone");
+    // New feature data at the same base, INVALIDATE alone, then a layer that must fetch every line again
+    note("new feature data and INVALIDATE alone");
+    foreach (lines[i]) u_memory.write_line(feature_second[39:5] + 35'(lines[i]), {4{random64()}});
     reg_write(REG_CONTROL, 32'h0000_0002, OP_WRITE_OK);
     feature_cold = 1;
     repeat (40) @(posedge clk);
@@ -1555,7 +1552,7 @@ module scu_tb;
     // Leave every other slot empty, for the answer to the held request
     if (!with_ring_reset) begin
       u_ring.send({OP_READ, 4'h0, REG_STATUS, 32'h0}, ticket);
-      u_ring.send({4'h0, 4'h0, 8'h0, 32'h0} | u_ring.foreign_word(), ticket);
+      u_ring.send(u_ring.foreign_word(), ticket);
       #(ring_period_ns * 2.2);
       u_ring.send({OP_READ, 4'h0, REG_STATUS, 32'h0}, ticket);
     end
@@ -1596,6 +1593,17 @@ module scu_tb;
     check_all_registers();
   endtask
 
+  // Pairs over a pool of lines and of output rows, four rows on each output index
+  task automatic add_pool_pairs(input int lines [$], input int rows [$], input int offsets, input int count);
+    for (int k = 0; k < offsets; k++) begin
+      for (int p = 0; p < count; p++) begin
+        add_pair(4 * lines[random_below(lines.size())] + random_below(4),
+                 rows[random_below(rows.size())] ^ (128 * random_below(4)), 0);
+      end
+      end_offset();
+    end
+  endtask
+
   task automatic test_core_reset();
     int rows [$];
     int lines [$];
@@ -1611,12 +1619,7 @@ module scu_tb;
     distinct_rows(12, rows);
 
     // Reset 1: reads outstanding and a W beat owed
-    for (int k = 0; k < 3; k++) begin
-      for (int p = 0; p < 80; p++) begin
-        add_pair(4 * lines[random_below(30)] + random_below(4), rows[random_below(12)] ^ (128 * random_below(4)), 0);
-      end
-      end_offset();
-    end
+    add_pool_pairs(lines, rows, 3, 80);
     set_bases(random_base(8'h17, 6'h1F), random_base(8'h27, 6'h3F), random_base(8'h37, 6'h1F), 3, 0);
     u_memory.hold_w = 1;
     start_layer(1);
@@ -1628,14 +1631,14 @@ module scu_tb;
     pair_wait.delete();
     repeat (2) @(posedge clk);
 
-    // Layer after the reset
-    build_mixed_layer(2, 60, 40);
+    // Layer after the reset, on the rows and lines of the abandoned job with a new FEATURE_BASE and no
+    // INVALIDATE, because the reset must have cleared both caches
+    add_pool_pairs(lines, rows, 2, 80);
     set_bases(random_base(8'h17, 6'h1F), random_base(8'h28, 6'h3F), random_base(8'h38, 6'h1F), 2, 0);
     run_layer(0, 40000);
 
     // Reset 2: during the flush at the end of a layer
-    for (int p = 0; p < 60; p++) add_pair(4 * lines[random_below(30)], rows[random_below(12)] ^ (128 * random_below(2)), 0);
-    end_offset();
+    add_pool_pairs(lines, rows, 1, 60);
     set_bases(random_base(8'h17, 6'h1F), random_base(8'h29, 6'h3F), random_base(8'h39, 6'h1F), 1, 0);
     start_layer(1);
     begin
@@ -1650,16 +1653,19 @@ module scu_tb;
     pair_queue.delete();
     pair_wait.delete();
     repeat (2) @(posedge clk);
-    build_mixed_layer(1, 60, 20);
+    add_pool_pairs(lines, rows, 1, 80);
     set_bases(random_base(8'h17, 6'h1F), random_base(8'h2A, 6'h3F), random_base(8'h3A, 6'h1F), 1, 0);
+    u_memory.r_error = 20;
     run_layer(0, 40000);
+    u_memory.r_error = 0;
+    if (!error_seen) fail("bench: no error response before the idle reset");
 
-    // Reset 3: idle after DONE, which the reset clears
+    // Reset 3: idle after DONE, which the reset clears with AXI_ERROR
     core_reset_in_traffic(0);
     pair_queue.delete();
     pair_wait.delete();
     repeat (2) @(posedge clk);
-    build_mixed_layer(1, 40, 20);
+    add_pool_pairs(lines, rows, 1, 60);
     set_bases(random_base(8'h17, 6'h1F), random_base(8'h2B, 6'h3F), random_base(8'h3B, 6'h1F), 1, 0);
     run_layer(0, 40000);
   endtask
