@@ -31,7 +31,9 @@
   "bench": {
     "top": "scu_tb",
     "files": [
-      "tb/*.sv"
+      "tb/scu_axi_memory.sv",
+      "tb/scu_ring_master.sv",
+      "tb/scu_tb.sv"
     ],
     "inc": [
       "tb"
@@ -50,6 +52,7 @@
       "+test=layers",
       "+test=axi_error",
       "+test=core_reset",
+      "+test=core_reset +seed=2 +ring_period_ns=4.017 +ring_phase_ns=3.61",
       "+test=ring_reset +ring_period_ns=4.013",
       "+test=both_resets +ring_phase_ns=0.61",
       "+test=ring +ring_period_ns=3.987 +ring_phase_ns=3.11"

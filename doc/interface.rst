@@ -219,6 +219,10 @@ reads, one weight read and one output row read are outstanding at a time.
      - ``OUTPUT_BASE + 32 row``
      - 1
 
+The order of the weight fetches is free. Fills and weight reads each issue at
+most one AR every two cycles, write-backs at most one every three cycles, so
+a flush of 128 dirty rows takes at least about 384 cycles.
+
 Read responses may return in any order across IDs, and in order within an
 ID, as AXI4 requires. The W beat of a write-back is offered in the same
 cycle as its AW or later, never earlier. ``bready`` is high whenever the SCU
@@ -325,7 +329,8 @@ with ``hop`` other than zero is forwarded with ``hop`` decremented. A
 request with ``hop`` zero is for this unit and is taken off the ring, so that
 its slot leaves empty. Responses and words with any other ``op`` are
 forwarded unchanged, whatever their ``hop``. A response carries ``hop`` zero,
-the request's ``addr``, and the read data or zero.
+the request's ``addr``, and the read data or zero. In an empty slot
+``ring_out_data`` is zero.
 
 A ``READ`` or ``WRITE`` taken off the ring is handed to ``clk``, executed, and
 its response is sent in the first empty slot after it returns, that is, in
@@ -334,12 +339,22 @@ the node still holds one is answered in its own slot with ``BUSY``. While
 ``rst_n`` is low, a request for this unit is answered in its own slot with
 ``CORE_RESET``, and a request that the node held when ``rst_n`` fell is
 answered with ``CORE_RESET`` in the first empty slot. The ring master keeps
-one request on the ring at a time and waits for its response.
+one request on the ring at a time and waits for its response, which
+arrives within 16 ``ring_clk`` cycles when the ring is otherwise idle. A
+request that arrives after a response has been sent, but before the
+handshake with ``clk`` has returned to idle, is held and served; it is not
+answered ``BUSY``. ``BUSY`` takes precedence over ``CORE_RESET``. In the first
+two ``ring_clk`` edges after ``rst_n`` falls the node may not yet see the
+core reset, so a request there is answered ``CORE_RESET`` either in its own
+slot or later.
 
 Registers
 ---------
 
 Registers are 32 bits wide and live in the ``clk`` domain. Reset clears them.
+Unused bits read 0. An address that is not listed, including one that is
+not a multiple of 4, is answered ``REJECTED``. A write to ``ID``, or to a
+read-only bit of ``STATUS``, is answered ``WRITE_OK`` and has no effect.
 
 .. list-table::
    :header-rows: 1
