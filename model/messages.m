@@ -107,6 +107,7 @@ var
   pairs: array [pair_t] of pair_r;
   mshrs: array [mshr_t] of mshr_r;
   sets: array [set_t] of set_r;
+  fill_register: install_r;
   install: install_r;
 
   oc_valid: boolean;
@@ -291,6 +292,9 @@ begin
     sets[s].reserved := false;
     undefine sets[s].fill_tag;
   end;
+  fill_register.full := false;
+  undefine fill_register.mshr;
+  undefine fill_register.data;
   install.full := false;
   undefine install.mshr;
   undefine install.data;
@@ -397,7 +401,6 @@ ruleset i: pair_t do
     pairs[i].state = P_WAIT_VICTIM
     & fill_allowed(i)
     & free_mshr_exists()
-    & (forall j: pair_t do j < i -> !(pairs[j].state = P_WAIT_VICTIM & fill_allowed(j)) end)
   ==>
   var s: set_t;
   var m: mshr_t;
@@ -575,21 +578,31 @@ begin
   next_fetch := next_fetch + 1;
 end;
 
--- R channel, any order across IDs, stalled while the install register is full
+-- R channel, any order across IDs, stalled while the fill register is full
 
 ruleset m: mshr_t do
   rule "R fill beat"
-    fill_reads[m].busy & !install.full
+    fill_reads[m].busy & !fill_register.full
   ==>
   begin
     assert mshrs[m].state = M_READ & mshrs[m].line = fill_reads[m].line "unexpected fill response";
-    install.full := true;
-    install.mshr := m;
-    install.data := fill_reads[m].line;
+    fill_register.full := true;
+    fill_register.mshr := m;
+    fill_register.data := fill_reads[m].line;
     mshrs[m].state := M_DATA;
     fill_reads[m].busy := false;
     undefine fill_reads[m].line;
   end;
+end;
+
+rule "pass fill beat"
+  fill_register.full & !install.full
+==>
+begin
+  install := fill_register;
+  fill_register.full := false;
+  undefine fill_register.mshr;
+  undefine fill_register.data;
 end;
 
 rule "sample refill"
@@ -601,7 +614,7 @@ begin
 end;
 
 rule "R refill beat"
-  refill_read.state = RD_SAMPLED & !install.full
+  refill_read.state = RD_SAMPLED & !fill_register.full
 ==>
 begin
   assert miss_state = OM_READ & !refill_full "unexpected refill response";
@@ -615,7 +628,7 @@ begin
 end;
 
 rule "R weight beat"
-  weight_read.busy & !install.full
+  weight_read.busy & !fill_register.full
 ==>
 begin
   assert !banks[weight_read.offset % 2].valid "weight beat into a loaded bank";

@@ -9,9 +9,16 @@ const
   ROWS: 2;
   WB_DEPTH: 2;
 
-  -- Rule variants, 0 is the rule as first planned or a rule left out
-  FILL_RULE: 1;      -- 0 ready window entries, 1 also the pair at the output tag stage, 2 install waits for that pair
-  LOOKUP_BYPASS: 1;  -- 0 cycle 2 uses what cycle 1 sampled, 1 cycle 2 sees installs, requests and reservations up to its own cycle
+  -- Rule variants, 0 is the rule as first planned or a check left out
+  FILL_RULE: 1;      -- 0 only ready window entries hold a fill back, 1 as built, 2 issue register unchecked and the install waits for it
+  ISSUE_CHECK: 1;    -- 0 a fill request ignores the issue register
+  CYCLE2_CHECK: 1;   -- 0 a fill request ignores the pair in cycle 2
+  CYCLE1_CHECK: 1;   -- 0 a fill request ignores the pair moving out of cycle 1
+  SET_CHECK: 1;      -- 0 a fill request ignores a fill in flight for its set
+  VALID_BYPASS: 1;   -- 0 cycle 1 reads the valid flop without the install finishing in its cycle
+  WAKE_BYPASS: 1;    -- 0 cycle 2 writes a waiting entry even when its install finishes in that cycle
+  MISS_SHARE: 1;     -- 0 cycle 1 compares with the MSHRs only, not with the pair allocating one in cycle 2
+  ADMIT_RULE: 1;     -- 0 cycle 1 admits a pair with room for itself only, not for the pair in cycle 2
   VICTIM_RULE: 1;    -- 0 victim read at once, 1 after the pairs ahead have written
   RAW_GUARD: 1;      -- 0 refill ignores write-backs in flight, 1 refill waits for their B responses
   OUT_BYPASS: 1;     -- 0 no bypass, 1 one bypass stage
@@ -26,6 +33,7 @@ type
   set_t: 0..SETS-1;
   tag_t: 0..TAGS-1;
   mshr_t: 0..MSHRS-1;
+  mshr_count_t: 0..MSHRS;
   row_t: 0..ROWS-1;
   slot_t: 0..WINDOW-1;
   window_count_t: 0..WINDOW;
@@ -34,28 +42,24 @@ type
   stage_t: 5..10;
   read_id_t: 0..MSHRS;
 
-  entry_state_t: enum { E_READY, E_FILL, E_MISS };
-
+  -- A waiting entry is woken by the install of its MSHR
   entry_r: record
     pair: pair_t;
-    state: entry_state_t;
+    ready: boolean;
     mshr: mshr_t;
-  end;
-
-  -- Cycle 1 and cycle 2 registers. Only LOOKUP_BYPASS 0 uses the sampled fields.
-  lookup_r: record
-    valid: boolean;
-    pair: pair_t;
-    tag: tag_t;
-    sampled_valid: boolean;
-    sampled_reserved: boolean;
-    sampled_fill_tag: tag_t;
-    sampled_mshr: mshr_t;
   end;
 
   slot_r: record
     valid: boolean;
     pair: pair_t;
+  end;
+
+  -- Cycle 2 holds the hit and the MSHR match resolved from the cycle 1 reads
+  lookup_r: record
+    valid: boolean;
+    pair: pair_t;
+    hit: boolean;
+    mshr: mshr_t;
   end;
 
   accumulate_r: record
@@ -70,7 +74,7 @@ type
     data: count_t;
   end;
 
-  mshr_state_t: enum { M_FREE, M_READ, M_DATA };
+  mshr_state_t: enum { M_FREE, M_PENDING, M_RESERVED, M_READ, M_DATA };
   miss_state_t: enum { OM_NONE, OM_DRAIN, OM_VICTIM_DONE };
   refill_state_t: enum { RF_IDLE, RF_ISSUED, RF_SAMPLED, RF_SENT, RF_FULL };
   flush_state_t: enum { FL_IDLE, FL_WAIT, FL_DONE };
@@ -90,23 +94,27 @@ var
 
   -- Scheduler
   ingress: slot_r;
-  stage1: lookup_r;
+  stage1: slot_r;
   stage2: lookup_r;
   window: array [slot_t] of entry_r;
   window_count: window_count_t;
   mshr_state: array [mshr_t] of mshr_state_t;
   mshr_line: array [mshr_t] of line_t;
+  candidate: mshr_t;
+  tag_write: boolean;
+  tag_write_line: line_t;
 
-  -- Feature cache: tag macro, valid flops, reservations, bank contents
+  -- Feature cache: tag macro, valid flops, bank contents, fill path
   set_valid: array [set_t] of boolean;
   set_tag: array [set_t] of tag_t;
   set_data: array [set_t] of line_t;
-  set_reserved: array [set_t] of boolean;
-  set_fill_tag: array [set_t] of tag_t;
+  fill_full: boolean;
+  fill_mshr: mshr_t;
   install_full: boolean;
   install_mshr: mshr_t;
-  install_data: line_t;
   install_wait: 0..1;
+  install_done: boolean;
+  done_mshr: mshr_t;
 
   -- Output cache, one index shared by every row
   stage4: slot_r;
@@ -165,34 +173,29 @@ begin
   return forall k: stage_t do !pipe[k].valid end;
 end;
 
-function mshr_for(line: line_t): boolean;
+function reserved(m: mshr_t): boolean;
 begin
-  return exists m: mshr_t do mshr_state[m] != M_FREE & mshr_line[m] = line end;
+  return mshr_state[m] = M_RESERVED | mshr_state[m] = M_READ | mshr_state[m] = M_DATA;
 end;
 
--- Victim line still needed by a pair that has not read its bank
-function victim_needed(s: set_t): boolean;
+function free_count(): mshr_count_t;
+var n: mshr_count_t;
 begin
-  if !set_valid[s] then
-    return false;
+  n := 0;
+  for m: mshr_t do
+    if mshr_state[m] = M_FREE then
+      n := n + 1;
+    end;
   end;
-  if exists e: slot_t do
-       e < window_count & window[e].state = E_READY & pair_set(window[e].pair) = s
-     end then
-    return true;
-  end;
-  return FILL_RULE = 1 & stage4.valid & pair_set(stage4.pair) = s;
+  return n;
 end;
 
 procedure clear_lookup(var stage: lookup_r);
 begin
   stage.valid := false;
   undefine stage.pair;
-  undefine stage.tag;
-  undefine stage.sampled_valid;
-  undefine stage.sampled_reserved;
-  undefine stage.sampled_fill_tag;
-  undefine stage.sampled_mshr;
+  undefine stage.hit;
+  undefine stage.mshr;
 end;
 
 procedure clear_slot(var slot: slot_r);
@@ -250,7 +253,7 @@ begin
   pairs_sent := 0;
 
   clear_slot(ingress);
-  clear_lookup(stage1);
+  clear_slot(stage1);
   clear_lookup(stage2);
   for e: slot_t do
     undefine window[e];
@@ -261,18 +264,22 @@ begin
     undefine mshr_line[m];
     fill_out[m] := false;
   end;
+  candidate := 0;
+  tag_write := false;
+  undefine tag_write_line;
 
   for s: set_t do
     set_valid[s] := false;
     undefine set_tag[s];
     undefine set_data[s];
-    set_reserved[s] := false;
-    undefine set_fill_tag[s];
   end;
+  fill_full := false;
+  undefine fill_mshr;
   install_full := false;
   undefine install_mshr;
-  undefine install_data;
   install_wait := 0;
+  install_done := false;
+  undefine done_mshr;
 
   clear_slot(stage4);
   for k: stage_t do
@@ -310,19 +317,30 @@ rule "clock"
 ==>
 var
   leave4: boolean;
+  miss_at_edge: miss_state_t;
   install_now: boolean;
   install_set: set_t;
-  install_tag: tag_t;
+  done_set: set_t;
   pick: boolean;
   pick_slot: slot_t;
   pick_pair: pair_t;
+  occupied: 0..1;
+  lookup_ready: boolean;
+  tag_read: boolean;
+  p2: pair_t;
+  free_id: mshr_t;
+  matched: boolean;
+  ready_now: boolean;
+  allocate: boolean;
+  wait_id: mshr_t;
+  next_stage2: lookup_r;
   request: boolean;
-  request_slot: slot_t;
   request_line: line_t;
-  request_mshr: mshr_t;
-  stage2_moves: boolean;
-  stage1_moves: boolean;
-  ingress_moves: boolean;
+  victim_used: boolean;
+  set_filling: boolean;
+  next_candidate: mshr_t;
+  found: boolean;
+  sent: boolean;
   wrote: boolean;
   write_row: row_t;
   write_data: count_t;
@@ -331,26 +349,23 @@ var
   base: count_t;
   p: pair_t;
   s: set_t;
-  t: tag_t;
-  state: entry_state_t;
-  mshr: mshr_t;
-  miss_at_edge: miss_state_t;
-  new_stage2: lookup_r;
+  line: line_t;
+  m: mshr_t;
 begin
-  -- Decide output tag stage, install and pick from the state at the clock edge
+  -- Decide the output tag stage from the state at the clock edge
   leave4 := stage4.valid & oc_valid & oc_row = pair_row[stage4.pair];
   miss_at_edge := miss_state;
 
+  -- Write the banks from the install register unless a pair leaves cycle 4
   install_now := false;
   if install_full then
     install_set := set_of(mshr_line[install_mshr]);
-    install_tag := tag_of(mshr_line[install_mshr]);
     install_now := !leave4;
     if FILL_RULE = 2 & stage4.valid & pair_set(stage4.pair) = install_set then
       install_now := false;
     end;
 
-    -- Check that the pick gives the bank up within one cycle
+    -- Check that a beat waits at most two cycles in the install register
     if install_now | FILL_RULE = 2 then
       install_wait := 0;
     else
@@ -358,11 +373,15 @@ begin
       install_wait := install_wait + 1;
     end;
   end;
+  if install_done then
+    done_set := set_of(mshr_line[done_mshr]);
+  end;
 
+  -- Pick the oldest ready entry unless cycle 4 holds or a beat waits to install
   pick := false;
-  if !(stage4.valid & !leave4) & !(install_full & !install_now) then
+  if (!stage4.valid | leave4) & !install_full then
     for e: slot_t do
-      if !pick & e < window_count & window[e].state = E_READY then
+      if !pick & e < window_count & window[e].ready then
         pick := true;
         pick_slot := e;
         pick_pair := window[e].pair;
@@ -370,25 +389,89 @@ begin
     end;
   end;
 
-  -- Choose the oldest missing entry allowed to request a fill
-  request := false;
-  if exists m: mshr_t do mshr_state[m] = M_FREE end then
-    for e: slot_t do
-      if !request & e < window_count & window[e].state = E_MISS then
-        s := pair_set(window[e].pair);
-        if !set_reserved[s] & !victim_needed(s) then
-          request := true;
-          request_slot := e;
-          request_line := pair_line[window[e].pair];
-        end;
+  -- Admit a lookup when the window and the MSHRs have room for it and for cycle 2
+  occupied := 0;
+  if stage2.valid & ADMIT_RULE = 1 then
+    occupied := 1;
+  end;
+  lookup_ready := !tag_write & window_count + occupied < WINDOW & free_count() > occupied;
+  tag_read := stage1.valid & lookup_ready;
+
+  -- Resolve cycle 2: hit, wait on the matched MSHR, or allocate the lowest free one
+  allocate := false;
+  undefine free_id;
+  for n: mshr_t do
+    if isundefined(free_id) & mshr_state[n] = M_FREE then
+      free_id := n;
+    end;
+  end;
+  if stage2.valid then
+    p2 := stage2.pair;
+    matched := !isundefined(stage2.mshr);
+    ready_now := stage2.hit
+                 | (WAKE_BYPASS = 1 & matched & install_done & stage2.mshr = done_mshr);
+    allocate := !stage2.hit & !matched;
+    if allocate then
+      assert !isundefined(free_id) "miss with no free MSHR";
+      wait_id := free_id;
+    elsif matched then
+      wait_id := stage2.mshr;
+    end;
+  end;
+
+  -- Read the valid bit, the tag macro and the MSHR lines in cycle 1
+  clear_lookup(next_stage2);
+  if tag_read then
+    p := stage1.pair;
+    s := pair_set(p);
+    line := pair_line[p];
+    next_stage2.valid := true;
+    next_stage2.pair := p;
+    next_stage2.hit := (set_valid[s] | (VALID_BYPASS = 1 & install_done & done_set = s))
+                       & !isundefined(set_tag[s]) & set_tag[s] = pair_tag(p);
+    for n: mshr_t do
+      if mshr_state[n] != M_FREE & mshr_line[n] = line then
+        assert isundefined(next_stage2.mshr) "two MSHRs hold one line";
+        next_stage2.mshr := n;
       end;
     end;
-    if request then
-      for m: mshr_t do
-        if mshr_state[m] = M_FREE then
-          request_mshr := m;
-        end;
-      end;
+    if MISS_SHARE = 1 & allocate & pair_line[p2] = line then
+      next_stage2.mshr := free_id;
+    end;
+  end;
+
+  -- Test the candidate MSHR for a fill request
+  request := false;
+  m := candidate;
+  if mshr_state[m] = M_PENDING then
+    request_line := mshr_line[m];
+    s := set_of(request_line);
+    victim_used := exists e: slot_t do
+                     e < window_count & window[e].ready & pair_set(window[e].pair) = s
+                   end;
+    if FILL_RULE = 1 & ISSUE_CHECK = 1 & stage4.valid & pair_set(stage4.pair) = s then
+      victim_used := true;
+    end;
+    if FILL_RULE != 0 & CYCLE2_CHECK = 1 & stage2.valid
+       & pair_set(p2) = s & pair_line[p2] != request_line then
+      victim_used := true;
+    end;
+    if FILL_RULE != 0 & CYCLE1_CHECK = 1 & tag_read
+       & pair_set(stage1.pair) = s & pair_line[stage1.pair] != request_line then
+      victim_used := true;
+    end;
+    set_filling := SET_CHECK = 1
+                   & exists n: mshr_t do reserved(n) & set_of(mshr_line[n]) = s end;
+    request := !victim_used & !set_filling;
+  end;
+
+  -- Move the candidate on to the next pending MSHR
+  next_candidate := candidate;
+  found := false;
+  for k := 1 to MSHRS - 1 do
+    if !found & mshr_state[(candidate + k) % MSHRS] = M_PENDING then
+      next_candidate := (candidate + k) % MSHRS;
+      found := true;
     end;
   end;
 
@@ -464,7 +547,7 @@ begin
   if leave4 then
     p := stage4.pair;
     s := pair_set(p);
-    assert set_valid[s] & set_data[s] = pair_line[p] "pair reads another line";
+    assert !isundefined(set_data[s]) & set_data[s] = pair_line[p] "pair reads another line";
     oc_dirty := true;
     pipe[5].valid := true;
     pipe[5].pair := p;
@@ -481,156 +564,126 @@ begin
     undefine last_write.data;
   end;
 
-  -- Take an R beat unless the install register is full
-  if r_valid & !install_full then
+  -- Finish an install: valid bit, wake-up, MSHR freed
+  if install_done then
+    set_valid[done_set] := true;
+    for e: slot_t do
+      if e < window_count & !window[e].ready & window[e].mshr = done_mshr then
+        window[e].ready := true;
+        undefine window[e].mshr;
+      end;
+    end;
+    mshr_state[done_mshr] := M_FREE;
+    undefine mshr_line[done_mshr];
+  end;
+
+  -- Write the tag macro and clear the valid bit the cycle after a request
+  if tag_write then
+    s := set_of(tag_write_line);
+    assert !(install_done & done_set = s) "tag write and install finish in one set";
+    set_tag[s] := tag_of(tag_write_line);
+    set_valid[s] := false;
+  end;
+
+  -- Write the four banks
+  if install_now then
+    assert !isundefined(set_tag[install_set]) & set_tag[install_set] = tag_of(mshr_line[install_mshr])
+      "install into a set tagged for another line";
+    set_data[install_set] := mshr_line[install_mshr];
+    install_done := true;
+    done_mshr := install_mshr;
+    install_full := false;
+    undefine install_mshr;
+  else
+    install_done := false;
+    undefine done_mshr;
+  end;
+
+  -- Move a beat on from the AXI fill register, or take an R beat while that register is empty
+  if fill_full & !install_full & !install_now then
+    install_full := true;
+    install_mshr := fill_mshr;
+    fill_full := false;
+    undefine fill_mshr;
+  elsif r_valid & !fill_full then
     if r_id = REFILL_ID then
       assert refill_state = RF_SENT & miss_state != OM_NONE "unexpected refill beat";
       refill_state := RF_FULL;
     else
       assert mshr_state[r_id] = M_READ "unexpected fill beat";
       mshr_state[r_id] := M_DATA;
-      install_full := true;
-      install_mshr := r_id;
-      install_data := mshr_line[r_id];
+      fill_full := true;
+      fill_mshr := r_id;
     end;
     r_valid := false;
     undefine r_id;
-  elsif install_now then
-    -- Install the line: banks, tag macro, valid flop, wake-up
-    assert set_reserved[install_set] & set_fill_tag[install_set] = install_tag
-      "install into a set not reserved for the line";
-    set_valid[install_set] := true;
-    set_tag[install_set] := install_tag;
-    set_data[install_set] := install_data;
-    set_reserved[install_set] := false;
-    undefine set_fill_tag[install_set];
-    for e: slot_t do
-      if e < window_count then
-        if window[e].state = E_FILL & window[e].mshr = install_mshr then
-          window[e].state := E_READY;
-          undefine window[e].mshr;
-        elsif window[e].state = E_MISS & pair_set(window[e].pair) = install_set
-              & pair_tag(window[e].pair) = install_tag then
-          window[e].state := E_READY;
-        end;
-      end;
-    end;
-    if LOOKUP_BYPASS = 1 & stage2.valid & pair_set(stage2.pair) = install_set then
-      stage2.tag := install_tag;
-    end;
-    mshr_state[install_mshr] := M_FREE;
-    undefine mshr_line[install_mshr];
-    install_full := false;
-    undefine install_mshr;
-    undefine install_data;
   end;
 
-  -- Pick the oldest ready entry into the output tag stage
+  -- Send the AR of one reserved MSHR
+  sent := false;
+  for n: mshr_t do
+    if !sent & mshr_state[n] = M_RESERVED then
+      mshr_state[n] := M_READ;
+      fill_out[n] := true;
+      sent := true;
+    end;
+  end;
+
+  -- Pick into the issue register
   if pick then
     assert window[pick_slot].pair = pick_pair "pick lost its entry";
     stage4.valid := true;
     stage4.pair := pick_pair;
     remove_entry(pick_slot);
-    if request & request_slot > pick_slot then
-      request_slot := request_slot - 1;
-    end;
   end;
 
-  -- Request a fill: MSHR, AR and set reservation in one cycle
-  if request then
-    s := set_of(request_line);
-    mshr_state[request_mshr] := M_READ;
-    mshr_line[request_mshr] := request_line;
-    fill_out[request_mshr] := true;
-    set_reserved[s] := true;
-    set_fill_tag[s] := tag_of(request_line);
-    for e: slot_t do
-      if e < window_count & window[e].state = E_MISS & pair_line[window[e].pair] = request_line then
-        window[e].state := E_FILL;
-        window[e].mshr := request_mshr;
-      end;
-    end;
-  end;
-
-  -- Look up in cycle 2 and write the window
-  stage2_moves := stage2.valid & window_count < WINDOW;
-  if stage2_moves then
-    p := stage2.pair;
-    s := pair_set(p);
-    t := pair_tag(p);
-    undefine mshr;
-    if LOOKUP_BYPASS = 1 then
-      if set_reserved[s] & set_fill_tag[s] != t then
-        state := E_MISS;
-      elsif set_reserved[s] then
-        state := E_FILL;
-        for m: mshr_t do
-          if mshr_state[m] != M_FREE & mshr_line[m] = pair_line[p] then
-            mshr := m;
-          end;
-        end;
-        assert !isundefined(mshr) "set reserved without an MSHR for its line";
-      elsif set_valid[s] & !isundefined(stage2.tag) & stage2.tag = t then
-        state := E_READY;
-      else
-        state := E_MISS;
-      end;
-    else
-      if stage2.sampled_reserved & stage2.sampled_fill_tag != t then
-        state := E_MISS;
-      elsif !isundefined(stage2.sampled_mshr) then
-        state := E_FILL;
-        mshr := stage2.sampled_mshr;
-      elsif stage2.sampled_valid & !isundefined(stage2.tag) & stage2.tag = t then
-        state := E_READY;
-      else
-        state := E_MISS;
-      end;
-    end;
-    window[window_count].pair := p;
-    window[window_count].state := state;
-    if state = E_FILL then
-      window[window_count].mshr := mshr;
-    else
+  -- Write the cycle 2 pair into the window
+  if stage2.valid then
+    assert window_count < WINDOW "window overflow";
+    window[window_count].pair := p2;
+    window[window_count].ready := ready_now;
+    if ready_now then
       undefine window[window_count].mshr;
+    else
+      window[window_count].mshr := wait_id;
     end;
     window_count := window_count + 1;
-    clear_lookup(stage2);
+  end;
+  if allocate then
+    assert !exists n: mshr_t do mshr_state[n] != M_FREE & mshr_line[n] = pair_line[p2] end
+      "two MSHRs hold one line";
+    mshr_state[free_id] := M_PENDING;
+    mshr_line[free_id] := pair_line[p2];
   end;
 
-  -- Read the tag macro in cycle 1, which an install takes for its own write
-  stage1_moves := stage1.valid & !stage2.valid & !install_now;
-  if stage1_moves then
-    p := stage1.pair;
-    s := pair_set(p);
-    new_stage2 := stage1;
-    if set_valid[s] then
-      new_stage2.tag := set_tag[s];
-    end;
-    stage2 := new_stage2;
-    clear_lookup(stage1);
+  -- Reserve the candidate and write its tag in the next cycle
+  if request then
+    mshr_state[candidate] := M_RESERVED;
+    tag_write := true;
+    tag_write_line := request_line;
+  else
+    tag_write := false;
+    undefine tag_write_line;
   end;
+  candidate := next_candidate;
 
-  ingress_moves := ingress.valid & !stage1.valid;
-  if ingress_moves then
-    p := ingress.pair;
-    s := pair_set(p);
-    stage1.valid := true;
-    stage1.pair := p;
-    if LOOKUP_BYPASS = 0 then
-      -- Sample the valid flop, reservation and MSHR match as cycle 1 sees them
-      stage1.sampled_valid := set_valid[s];
-      stage1.sampled_reserved := set_reserved[s];
-      if set_reserved[s] then
-        stage1.sampled_fill_tag := set_fill_tag[s];
-      end;
-      for m: mshr_t do
-        if mshr_state[m] != M_FREE & mshr_line[m] = pair_line[p] then
-          stage1.sampled_mshr := m;
-        end;
-      end;
-    end;
+  -- Advance cycles 1 and 2 and the ingress register
+  stage2 := next_stage2;
+  if tag_read then
+    clear_slot(stage1);
+  end;
+  if ingress.valid & !stage1.valid then
+    stage1 := ingress;
     clear_slot(ingress);
+  end;
+
+  -- Check that every waiting entry sits on an MSHR of its own line
+  for e: slot_t do
+    if e < window_count & !window[e].ready then
+      assert mshr_state[window[e].mshr] != M_FREE
+             & mshr_line[window[e].mshr] = pair_line[window[e].pair]
+        "entry waits on an MSHR of another line";
+    end;
   end;
 
   -- Flush once every pair sent has been written
@@ -639,6 +692,9 @@ begin
      & (!(oc_valid & oc_dirty) | wb_count < WB_DEPTH) then
     assert miss_state = OM_NONE & pipe_empty() & !stage4.valid & window_count = 0
       "flush with work in flight";
+    assert (forall n: mshr_t do mshr_state[n] = M_FREE end) & !tag_write & !fill_full
+           & !install_full & !install_done
+      "flush with a fill in flight";
     if oc_valid & oc_dirty then
       push_write_back(oc_row, oc_data);
     end;

@@ -76,7 +76,7 @@ echo "model: rumur $(rumur --version 2>&1 | head -1), $threads threads, output i
 check messages "$here/messages.m" ""
 check pipeline "$here/pipeline.m" ""
 
-# Rules as first planned, each expected to fail
+# Rules as first planned and checks left out, each expected to fail
 check messages_fill_plan "$here/messages.m" "pair reads another line" FILL_RULE=0
 check messages_install_waits "$here/messages.m" "deadlock" FILL_RULE=2
 check messages_flush_plan "$here/messages.m" "done with a pair not written" FLUSH_RULE=0
@@ -84,7 +84,14 @@ check messages_flush_last_pair "$here/messages.m" "done with a pair not written|
 check messages_no_raw_guard "$here/messages.m" "refill returned stale data" RAW_GUARD=0
 check pipeline_fill_plan "$here/pipeline.m" "pair reads another line" FILL_RULE=0
 check pipeline_install_waits "$here/pipeline.m" "liveness property .layer completes. violated" FILL_RULE=2
-check pipeline_no_lookup_bypass "$here/pipeline.m" "pair reads another line" LOOKUP_BYPASS=0
+check pipeline_no_issue_check "$here/pipeline.m" "pair reads another line" ISSUE_CHECK=0
+check pipeline_no_cycle2_check "$here/pipeline.m" "pair reads another line" CYCLE2_CHECK=0
+check pipeline_no_cycle1_check "$here/pipeline.m" "pair reads another line" CYCLE1_CHECK=0
+check pipeline_no_set_check "$here/pipeline.m" "install into a set tagged for another line" SET_CHECK=0
+check pipeline_no_valid_bypass "$here/pipeline.m" "entry waits on an MSHR of another line" VALID_BYPASS=0
+check pipeline_no_wake_bypass "$here/pipeline.m" "entry waits on an MSHR of another line" WAKE_BYPASS=0
+check pipeline_no_miss_share "$here/pipeline.m" "two MSHRs hold one line" MISS_SHARE=0
+check pipeline_admit_one "$here/pipeline.m" "window overflow" ADMIT_RULE=0
 check pipeline_early_victim "$here/pipeline.m" "product written to a row that is not resident" VICTIM_RULE=0
 check pipeline_no_raw_guard "$here/pipeline.m" "refill returned stale data" RAW_GUARD=0
 check pipeline_no_bypass "$here/pipeline.m" "accumulate read a stale sum" OUT_BYPASS=0
