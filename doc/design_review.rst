@@ -6,7 +6,9 @@ simulated or run, and every finding was fixed in the plan before the RTL was
 written. Each finding was shown with a concrete case. Rows R1 to R11 come from
 the review of the first plan, and rows S1 to S5 from a second review of the
 fixed plan. The specification states every rule in its fixed form, and the
-last column names the run or test that covers each finding.
+last column names the run or test that covers each finding. Where model
+checking or the RTL changed a fix, the fix column gives the rule as built.
+Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -26,17 +28,20 @@ last column names the run or test that covers each finding.
      - Feature valid bits in flops, cleared by reset and by ``INVALIDATE``.
        The flush invalidates every output row after writing it back. The tag
        macro holds tags only.
-     - ``+test=layers``, four-state simulation with pairs right after reset
+     - ``+test=layers``, ``+test=core_reset`` (new ``FEATURE_BASE`` without
+       ``INVALIDATE`` after the reset), ``tests/four_state`` (pairs offered
+       right after reset)
    * - R2
      - A pair to output row 0x05 was past the pick when a pair to row 0x85
        missed on the same index. The victim was read before the first pair's
        write, so the write-back lacked its sum, and the late write then landed
        on the refilled row.
      - high
-     - The dirty bit is set at the output tag stage. The victim read and the
-       refill write wait until the pairs ahead have written, and the refill
-       beat has its own register.
-     - ``model/pipeline.m``, ``+test=conflict`` at a read latency of one cycle
+     - The dirty bit is set when a hit leaves the output tag stage. The
+       victim read and the refill write wait until no pair remains between
+       that stage and its write, and the refill beat has its own register.
+     - ``model/pipeline.m``, ``+test=conflict`` (read latency of one cycle,
+       conflict behind a hit to the victim row)
    * - R3
      - The sum was registered and written a cycle later while the bypass
        looked only at the pair directly ahead. With pairs to rows 100, 37 and
@@ -46,15 +51,21 @@ last column names the run or test that covers each finding.
      - The adder drives the macro write pins and the bypass register on the
        same edge. A read on that edge of the same row takes the bypass, so one
        stage covers every distance.
-     - ``+test=mixed`` (patterns A A and A B A), ``tests/hit_latency``
+     - ``+test=mixed +seed=1 +ring_period_ns=4.011`` and ``+test=mixed
+       +seed=2 +ring_phase_ns=2.93`` (one row at distances one and two),
+       ``+test=conflict`` (back-to-back pairs to one row),
+       ``model/pipeline.m``, ``tests/hit_latency``
    * - R4
      - A pair between tag read and window write saw its old line as valid
        while its set was reserved for a fill of another tag, and later read
        the new line. A pair one stage behind a new miss also missed the MSHR
        allocated in that cycle.
      - high
-     - A lookup to a set reserved for another tag waits, hit or miss, and the
-       MSHR compare includes an MSHR allocated in the same cycle.
+     - Cycle 1 compares the pair with every allocated MSHR and with the pair
+       in cycle 2. The tag macro takes the new tag in the cycle after a fill
+       request and the set's valid bit is cleared, so a lookup of the old
+       line misses and waits on an MSHR of its own. The valid read and the
+       window write see an install that finishes in the same cycle.
      - ``model/pipeline.m``, ``+test=conflict``
    * - R5
      - ``rst_n`` fell with an AW accepted and its W beat stalled. Flop-driven
@@ -65,25 +76,30 @@ last column names the run or test that covers each finding.
      - The AXI handshake outputs are forced low by the asynchronous reset,
        and ``rst_n`` is ARESETn of the router port, so a core reset ends
        every transfer on both sides and the job is lost.
-     - ``+test=core_reset`` with reads outstanding and a W beat owed,
-       ``+test=both_resets``
+     - ``+test=core_reset`` and ``+test=core_reset +seed=2
+       +ring_period_ns=4.017 +ring_phase_ns=3.61`` (reads outstanding and a W
+       beat owed), ``+test=both_resets +ring_phase_ns=0.61``
    * - R6
      - An offset without pairs could not be closed, because ``last`` rides on
        a pair. Every later offset then used the weights of the one before.
      - high
      - Bit 62 of the pair word marks a word without work, which closes an
        empty offset when sent with ``last``.
-     - ``+test=offsets`` with empty offsets first, in the middle and last
+     - ``+test=offsets`` (empty offsets first, in the middle and last),
+       ``model/messages.m``
    * - R7
      - With a hit issued every cycle, a fill beat never got a bank cycle and
        ``m_axi_rready`` could not drop, so the next beat overwrote it. A
        refill had the same problem on the write port.
      - high
-     - One install register behind the R channel. The pick gives up a cycle
-       for the bank write within a fixed bound, and ``m_axi_rready`` drops
-       only while the register is full.
-     - ``model/pipeline.m``, ``+test=mixed`` with fill bursts under continuous
-       hits
+     - Fill beats pass through the AXI master's fill register into one
+       install register. The pick stops while the install register is full,
+       so the banks are written within two cycles, and ``m_axi_rready`` drops
+       only while the fill register holds a beat. The refill beat has a
+       register of its own.
+     - ``model/pipeline.m``, ``model/messages.m``, ``+test=mixed +seed=1
+       +ring_period_ns=4.011`` and ``+test=mixed +seed=2
+       +ring_phase_ns=2.93`` (fill bursts under hits)
    * - R8
      - The ring had no flow control. A second word for this unit during a
        crossing was lost, a late response collided with a forwarded word, and
@@ -92,8 +108,9 @@ last column names the run or test that covers each finding.
      - One request on the ring at a time. The node holds one, answers a
        second with ``BUSY``, sends its response in the first empty slot and
        acts from the third edge after the ring reset, as specified.
-     - ``+test=ring``, ``+test=ring_reset`` with a word on each of the first
-       edges, ``tests/ring_chain``
+     - ``+test=ring +ring_period_ns=3.987 +ring_phase_ns=3.11``,
+       ``+test=ring_reset +ring_period_ns=4.013`` (a word on each of the first
+       edges), ``tests/ring_chain``
    * - R9
      - The pick also compared the output tag: the oldest-ready select of 32,
        a 128:1 read of the tags and a 17-bit compare in one cycle, about
@@ -102,7 +119,7 @@ last column names the run or test that covers each finding.
      - The output tag compare is a stage of its own after the pick. A miss
        holds the pair there and stops the pick, and the pick loop has its own
        budget of about 500 ps.
-     - placed timing at SS
+     - placed timing at SS in the flow runs (``runs/``)
    * - R10
      - With two weight banks, an offset of 64 pairs at a read latency of 100
        cycles leaves the unit at 0.57 pairs a cycle.
@@ -110,14 +127,15 @@ last column names the run or test that covers each finding.
      - None to the design, because the requirements fix two banks. The
        specification states the latency that the rate assumes (40 cycles) and
        the offset length that hides the fetch (53 pairs).
-     - ``+test=workload`` at that latency, ``+test=offsets`` for short offsets
+     - ``+test=workload`` (that latency, offsets of 100 pairs),
+       ``+test=offsets`` (short offsets)
    * - R11
      - The outline was sized before scan insertion. About 9,800 scan flops at
        0.07 um2 more each add about 700 um2, which starts placement near 56%.
      - low
      - The area estimate counts the scan flops, and the outline is sized from
        the netlist with them included.
-     - trial placement utilization
+     - placement utilization in the flow runs (``runs/``)
    * - S1
      - Rows 0 and 1024 share feature set 0. A pair to row 0 is picked and
        held on an output miss, a pair to row 1024 misses, and no window entry
@@ -126,41 +144,49 @@ last column names the run or test that covers each finding.
        is exposed the same way, and making the install wait would keep
        ``m_axi_rready`` low and hang the unit.
      - high
-     - A fill is requested only when no unissued window entry and no picked
-       pair that has yet to read its bank uses the victim line, and the set is
-       reserved from that request.
-     - ``model/pipeline.m``, ``+test=conflict``
+     - A pending MSHR requests its fill only when no other fill of its set
+       is in flight, no ready window entry and no pair in the issue register,
+       held or not, is in its set, and no pair in cycle 2 or leaving cycle 1
+       is in its set with another line. The install never waits.
+     - ``model/pipeline.m``, ``model/messages.m``, ``+test=conflict`` (fill
+       during a held pick, install against a held pair, hit behind a fill
+       request)
    * - S2
      - The flush could report done while accepted pairs still waited at
        ingress for weights, and their sums were lost. A pair arriving during
        the flush could dirty a row already written back.
      - high
-     - The flush starts only after every pair of the layer, the last pair of
-       the final offset included, has been accumulated. No pair is accepted
-       from the final offset's last word until the next ``START``.
-     - ``+test=layers``, ``+test=offsets`` with short offsets at the end of a
-       layer
+     - The flush starts only after the last word of the final offset has
+       been taken and the ingress, window, MSHRs and pipeline are idle, so
+       every pair of the layer has been accumulated. No pair is accepted from
+       the final offset's last word until the next ``START``.
+     - ``model/messages.m``, ``+test=conflict`` (flush with the pairs at
+       ingress, last pair written first), ``+test=layers``, ``+test=offsets``
+       (short offsets at the end of a layer)
    * - S3
      - After a core reset alone, the rest of the abandoned pair list was
        taken as a new job with the base addresses cleared by reset.
      - medium
      - ``pair_ready`` stays low after reset until ``START``, and software
        restarts the kernel-map unit's list before it writes ``START``.
-     - ``+test=core_reset``
+     - ``+test=core_reset`` and ``+test=core_reset +seed=2
+       +ring_period_ns=4.017 +ring_phase_ns=3.61``
    * - S4
      - The next unit on the ring could take a response, which carries hop
        zero, as a request for itself.
      - medium
      - Responses have op codes of their own and are forwarded unchanged.
        Only requests are matched and decremented.
-     - ``tests/ring_chain`` (two nodes in series), ``+test=ring``
+     - ``tests/ring_chain`` (two nodes in series), ``+test=ring
+       +ring_period_ns=3.987 +ring_phase_ns=3.11``
    * - S5
      - ``pair_ready`` fell asynchronously with ``rst_n`` into the kernel-map
        unit, which is not reset, and could land in its setup window.
      - medium
      - The core reset is asserted synchronously, two ``clk`` edges after
-       ``rst_n`` falls, and ``pair_ready`` is a flop that it clears. Only the
-       AXI and ring handshake outputs, whose partners share the reset, are
-       forced low at once.
-     - ``+test=core_reset`` (``pair_ready`` falls on the stated edge),
-       sign-off clock-domain crossing check
+       ``rst_n`` falls, and ``pair_ready`` is its flop gated by that reset
+       flop, so it falls on the same edge. Only the AXI and ring handshake
+       outputs, whose partners share the reset, are forced low at once.
+     - ``+test=core_reset`` and ``+test=core_reset +seed=2
+       +ring_period_ns=4.017 +ring_phase_ns=3.61`` (``pair_ready`` low from
+       the second edge), ``+test=both_resets +ring_phase_ns=0.61``

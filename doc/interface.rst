@@ -36,7 +36,7 @@ sampled on the rising edge.
    * - ``pair_ready``
      - out
      - 1
-     - the SCU takes the word on this edge; driven by a flop
+     - the SCU takes the word on this edge; driven by a flop gated by a flop
    * - ``pair_data``
      - in
      - 64
@@ -229,6 +229,7 @@ cycle as its AW or later, never earlier. ``bready`` is high whenever the SCU
 is out of reset.
 
 A response with ``RRESP`` or ``BRESP`` other than OKAY sets ``STATUS.AXI_ERROR``.
+An error in the same cycle as a write that clears the bit leaves it set.
 The transfer completes with the data that was returned, and nothing is
 retried.
 
@@ -447,13 +448,14 @@ Where requests meet
      - the refill waits for that B response
    * - feature fill data against a hit stream
      - the fill waits in the install register for at most 2 cycles;
-       ``rready`` is low only while that register is full
+       ``rready`` is low only while the AXI master's one-beat fill register is
+       full, which is at least the cycle after each feature line beat
    * - weights for offset ``k + 2``
      - pairs of offset ``k + 2`` wait until every pair of offset ``k`` has
        left the multipliers and the bank holds the new weights
    * - a ring request while the node holds another
      - ``BUSY`` in the request's own slot
-   * - a register write while ``BUSY`` (other than ``CONTROL``, ``STATUS``)
+   * - a write to a base address or ``OFFSET_COUNT`` register while ``BUSY``
      - ``REJECTED``; the register keeps its value
    * - ``rst_n`` during traffic
      - see Resets

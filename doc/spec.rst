@@ -35,8 +35,8 @@ Units and memories
      - contents
    * - ingress
      - ``scu_pair_in``
-     - skid buffer on the pair stream, offset counter, weight-bank bit of each
-       pair
+     - two-entry skid buffer on the pair stream, offset counter, weight-bank
+       bit of each pair
    * - scheduler
      - ``scu_sched``
      - tag lookup pipeline, 32-entry window, eight miss registers (MSHRs),
@@ -47,7 +47,8 @@ Units and memories
        64-bit row read
    * - weights
      - ``scu_weights``
-     - two 512-bit flop banks (current and next offset), weight fetch
+     - two 512-bit flop banks (current and next offset), each loaded as two
+       clock-gated 256-bit halves, weight fetch
    * - MAC array
      - ``scu_mac_array``, ``scu_mac_column``
      - ``COLUMNS`` columns, each an 8-way INT8 dot product with a 19-bit sum
@@ -57,8 +58,9 @@ Units and memories
        accumulate and bypass, refill register, write-back, flush
    * - AXI master
      - ``scu_axi``
-     - read arbitration (fills, weights, refills), write-backs, routing of
-       responses by ID, read-after-write guard
+     - read arbitration (refills, weights, fills), holding registers, fill
+       register, write-backs, routing of responses by ID, read-after-write
+       guard
    * - configuration
      - ``scu_ring_node`` (``ring_clk``), ``scu_cfg`` (``clk``)
      - ring stage, request handshake between the clocks, registers
@@ -100,13 +102,14 @@ Units and memories
 The feature cache is direct-mapped with 256 sets of one line, and a line is
 four rows (32 bytes), so it holds 1,024 input rows. For input row ``r``, bits
 1:0 select the bank, bits 9:2 the set and bits 23:10 form the 14-bit tag. A
-pair reads one bank, and a fill writes all four banks and the tag in one
-cycle. The valid bits are flops, because the macro contents are unknown after
+pair reads one bank. A fill writes the tag in the cycle after its request and
+all four banks in one cycle at its install. The valid bits are flops, because the macro contents are unknown after
 power-up and the tags carry no base address. Reset and ``INVALIDATE`` clear
 them.
 
 The output cache is direct-mapped on output row bits 6:0, with a 17-bit tag
-(bits 23:7) and the valid and dirty bits in flops. An output row is eight
+(bits 23:7) and the valid and dirty bits in flops. Each tag sits behind a
+clock gate of its own. An output row is eight
 INT32 (32 bytes) spread over the four macros, 64 bits in each.
 
 Data flow
@@ -146,22 +149,24 @@ Hit pipeline
      - work
    * - 0
      - accept
-     - the pair is taken on the edge that ends the cycle in which
-       ``pair_valid`` and ``pair_ready`` are both high
+     - the pair is taken into the two-entry skid buffer on the edge that ends
+       the cycle in which ``pair_valid`` and ``pair_ready`` are both high
    * - 1
      - tag read
-     - tag macro address presented, valid flops and MSHRs compared
+     - tag macro and valid flop read, line compared with every allocated MSHR
+       and with the pair in cycle 2
    * - 2
      - lookup
-     - tag and valid compare, MSHR match (one allocated in this cycle
-       included), reserved-set check, entry written to the window
+     - hit, shared MSHR or new MSHR, entry written to the lowest free window
+       entry
    * - 3
      - pick
-     - oldest ready entry selected and its fields registered
+     - oldest ready entry selected and read into the issue register
    * - 4
      - output tag
-     - output tag compared and dirty bit set, feature bank address presented.
-       A miss holds the pair here and stops the pick
+     - output tag compared. A hit reads its feature bank and sets the dirty
+       bit on the edge that ends the cycle. A miss holds the pair here and
+       stops the pick
    * - 5
      - row
      - bank data selected and registered
@@ -170,22 +175,29 @@ Hit pipeline
      - row registered beside each band of two columns
    * - 7
      - multiply
-     - Booth partial products, reduced to carry-save form
+     - Booth recoding once per band, partial products reduced to two vectors
    * - 8
      - multiply
      - 16-bit products
    * - 9
      - sum
-     - 8-way sum in each column, output macro read address presented
+     - 19-bit sum in each column, output macro read address presented
    * - 10
      - accumulate
      - macro read data or bypass register, plus the column sums, driven into
        the output macros' write pins and the bypass register
 
-A hit that meets no contention is written on the edge that ends cycle 10,
-eleven cycles from the accept cycle, against the 12 allowed. At four columns
-the second half of the channels trails by one cycle and the write moves to
-the edge that ends cycle 11, which is still within 12.
+A pair leaves the skid buffer for cycle 1 only when its offset's weight bank
+is loaded and the lookup has room (see Ordering rules). A hit that meets no
+contention is written on the edge that ends cycle 10, eleven cycles from the
+accept cycle, against the 12 allowed. The hit latency test
+(``tests/hit_latency``) measures 11 cycles for every warm hit at eight
+columns, with the accept cycle counted as cycle 0.
+
+At four columns the array computes channels 4 to 7 one cycle after 0 to 3 and
+holds the first half, so all eight sums reach the accumulate in cycle 11. The
+write moves to the edge that ends cycle 11, twelve cycles from the accept
+cycle, which is still within the limit. This case has not been measured.
 
 Accumulate loop
 ~~~~~~~~~~~~~~~
@@ -215,180 +227,330 @@ macros.
    * - total
      - 613
 
-This leaves 387 ps of the 1,000 ps period. The column sums arrive from flops
-and the bypass select is decoded in cycle 9 from the rows of the two pairs,
-so only the 2:1 mux is in the loop.
+This leaves 387 ps of the 1,000 ps period. The column sums arrive from flops,
+the bypass select is a flop set in cycle 9, and a refill enters through the
+adder's other input, so the macro data passes only the 2:1 bypass mux and one
+gate on its way to the adder.
 
 Bypass
 ~~~~~~
 
-The bypass register holds the sum written on the last edge, with its row. A
-pair reads the output macro on the edge that ends its cycle 9. When the pair
-ahead of it, one cycle earlier, goes to the same row, that read falls on the
-edge that writes the row, and the macro cannot return the new sum. The pair
-then takes the bypass register instead, which holds exactly that sum. At a
-distance of two cycles or more the read falls after the write, and the macro
-returns the new data. Pairs never change their spacing after cycle 4, because
-a held pair waits at cycle 4 and the bank cycle that a fill takes is a gap at
-the pick. One bypass stage therefore covers every distance, and an output
-miss only stalls the issue, because only hits must run at full rate.
+The bypass register takes the adder output on every edge. A pair reads the
+output macro on the edge that ends its cycle 9. When the pair one cycle ahead
+of it goes to the same row, that read falls on the edge that writes the row,
+and the macro cannot return the new sum. A flop set in cycle 9 records that
+the two pairs share the row index, and in cycle 10 the pair takes the bypass
+register instead, which holds exactly that sum. At a distance of two cycles
+or more the read falls after the write, and the macro returns the new data.
 
-Pick loop
-~~~~~~~~~
+Pairs never change their spacing after cycle 4, because a held pair waits at
+cycle 4 and the bank cycle of a fill is a gap at the pick. One bypass stage
+therefore covers every distance. A refill also passes through the adder, but
+only while cycles 5 to 10 are empty, so no pair takes the bypass behind it.
 
-The pick selects the oldest ready entry of 32 and registers its fields, and
-the entry it took is cleared before the next pick. This loop has a budget of
-about 500 ps of the 972 ps left after uncertainty. The output tag compare (a
-128:1 select of the tag, valid and dirty flops and a 17-bit compare) is kept
-out of it in its own stage, because the two together come to 1,000 to
-1,130 ps with clocking margins.
+Window and pick
+~~~~~~~~~~~~~~~
+
+The window has 32 entries. Cycle 2 writes the pair into the lowest free
+entry, whose fields sit behind one clock gate, and updates a 496-bit
+triangular age matrix that records which of every two entries is older. The
+pick forms the oldest ready entry as a one-hot vector from that matrix and
+reads its fields into the issue register through an AND-OR tree, and the
+entry is cleared on the same edge. The pick stops in every cycle in which the
+pair in the issue register is held, or in which a fill beat waits for its
+bank cycle. At four columns it also waits for the issue register to be empty,
+so a pair leaves cycle 4 at most every second cycle.
+
+The pick loop has a budget of about 500 ps of the 972 ps left after
+uncertainty. The output tag compare (a 128:1 select of the tag, valid and
+dirty flops and a 17-bit compare) would take it to 1,000 to 1,130 ps with
+clocking margins, so the compare has a stage of its own, and only its result
+(``issue_hold``) reaches the pick, as an enable. To keep that path short, the
+output cache decodes the pair's index and the flush index separately and ORs
+the selected entries instead of multiplexing the index, and in the feature
+cache ``issue_hold`` steers only the bank pins.
 
 Ordering rules
 --------------
 
 The scheduler, the caches and the AXI master keep the following rules. With
-them any issue order gives the reference result and nothing deadlocks.
+them any issue order gives the reference result and nothing deadlocks. Cycles
+are those of the hit pipeline.
 
-1. **Victim lines.** A fill is requested only when no window entry that has
-   not issued, and no picked pair that has not yet read its feature bank
-   (such as one held at the output tag stage), uses the line that the fill
-   will replace. From that request the set is reserved. Every lookup to it
-   for another tag, hit or miss, becomes a missing entry that requests its
-   own fill after the install.
-   The check is made at the request and not at the install, because a fill
-   that waited to install would keep ``m_axi_rready`` low, and a held pair
-   whose refill is behind it on the R channel would hang the unit.
+1. **Miss registers.** Cycle 1 compares the pair's line with every allocated
+   MSHR and with the pair in cycle 2, whose MSHR may be allocated in that
+   same cycle. Cycle 2 resolves the pair as a hit, or as a waiter on the
+   MSHR that matched, or else allocates the lowest free MSHR and waits on it.
+   Two misses to one line therefore share one MSHR. Cycle 2 never stalls, so
+   cycle 1 admits a pair only when the window and the MSHRs have room for it
+   and for the pair in cycle 2.
 
-2. **Lookups in flight.** A lookup between tag read and window write sees
-   every install, MSHR allocation and reservation made while it is in the
-   pipeline, the same cycle included. So no entry waits on an MSHR that is
-   already free or misses one that is new.
+2. **Fill request.** A new MSHR is pending until its fill is requested. Each
+   cycle one pending MSHR is tested, the candidate moving on in turn, and it
+   requests only when nothing can still read the line that its fill
+   replaces:
 
-3. **Shared misses.** Two misses to one line share one MSHR. A miss to a set
-   with a fill in flight for another tag waits for that install before it
-   requests its own fill.
+   .. list-table::
+      :header-rows: 1
+      :widths: 50 50
 
-4. **Install.** Read data goes to one 256-bit install register. A feature line
-   waits there until the pick gives up one cycle for the bank write, within
-   the bound given in *SCU interface*, and ``m_axi_rready`` is low only while
-   the register is full. The install waits on nothing else, so no deadlock
-   can form through the R channel.
+      * - condition
+        - what it guards against
+      * - no other MSHR of its set is reserved
+        - two fills installing into a set tagged for one of them
+      * - no ready window entry is in its set, the entry picked in this cycle
+          included
+        - a ready entry reading the new line
+      * - the issue register holds no pair of its set, held or not
+        - a pair held on an output miss reading the new line after its
+          refill
+      * - neither the pair in cycle 2 nor the pair leaving cycle 1 is in its
+          set with another line
+        - a pair that read the old tag entering the window as a hit
 
-5. **Output conflicts.** The dirty bit is set at the output tag stage. On an
-   output miss the pair holds there, and the victim read and the refill write
-   wait until every earlier pair between that stage and its write has
-   written. Those pairs sit in cycles 5 to 10, so this takes at most six
-   cycles (seven at four columns). The refill beat waits in its own register.
+   The request reserves the MSHR, and its AR is queued from the next cycle.
+   The check is made at the request and not at the install, because an
+   install that waited would keep ``m_axi_rready`` low, and a held pair whose
+   refill is behind it on the R channel would hang the unit. A stream of
+   hits to the old line can hold a fill back, but not for ever, because no
+   pair of offset ``k + 2`` enters until every pair of offset ``k`` has left
+   the multipliers.
 
-6. **Read after write.** A refill of an output row waits until every
-   write-back of that row has its B response.
+3. **Tag write.** In the cycle after the request the tag macro takes the new
+   tag and the set's valid flop is cleared, and ingress is held for that
+   cycle because the macro has one port. A later lookup of the old line
+   misses and allocates its own MSHR, which requests its fill after the
+   install, and a lookup of the new line matches the reserved MSHR and waits
+   on it.
 
-7. **Weights.** A pair of offset ``k + 2`` waits at ingress until every pair
-   of offset ``k`` has left the multipliers and the freed bank holds the new
-   weights. No pair issues before its bank is loaded.
+4. **Install.** Fill beats (IDs 0 to 7) go into the AXI master's fill
+   register and from there into the install register of the feature cache
+   once that is empty. The install writes only the four banks, in any cycle
+   in which no pair reads its bank (the issue register empty or held), and
+   the pick stops while the install register is full. A beat is therefore
+   installed in the first or second cycle after it arrives, and it waits on
+   nothing else. ``m_axi_rready`` is low only while the fill register holds a
+   beat, so no deadlock can form through the R channel.
 
-8. **Flush.** From the edge that takes the last word of the final offset,
-   ingress takes no pair until the next ``START``. The flush starts only once
-   every pair of the layer has been accumulated, the last pair of the final
-   offset included, and no refill is pending. The pick reorders pairs, so the
-   last pair taken is not always the last written. The flush writes back
-   every dirty row, clears every output valid bit, and reports done after the
-   last B response.
+5. **Wake-up.** In the cycle after the install the valid flop is set, the
+   MSHR is freed and every entry waiting on it is made ready. Two bypasses
+   cover the lookups in flight. Cycle 1 reads the valid bit as set for a set
+   whose install finishes in that cycle, and cycle 2 writes an entry as ready
+   when its MSHR finishes in that cycle. An MSHR is never freed before its
+   install. Each fill costs one ingress cycle (the tag write) and one pick
+   cycle (the install).
 
-9. **AXI errors.** A response other than OKAY sets ``STATUS.AXI_ERROR``, and
-   the transfer completes with the data returned. Nothing waits for a retry.
+6. **Output conflicts.** The dirty bit is set when a hit leaves cycle 4. A
+   miss holds the pair at cycle 4 and runs the sequence in `Output miss`_.
+   The victim is read, and the refill written, only once every earlier pair
+   between cycle 4 and its write has written. Those pairs sit in cycles 5 to
+   10, so this takes at most six cycles (seven at four columns).
+
+7. **Write-back order.** A refill of an output row waits until every earlier
+   write-back of that row has its B response. `AXI master`_ gives the guard.
+
+8. **Weights.** A pair leaves ingress only when the bank of its own offset is
+   loaded, and a ``no_work`` word that closes an offset waits for it too.
+   Each bank counts the pairs of its offset between ingress and the end of
+   the multipliers. Once its offset is closed and that count is zero, the
+   bank fetches offset ``k + 2`` if the layer has one, and otherwise retires.
+   The two banks fetch one at a time.
+
+9. **Flush.** From the edge that takes the last word of the final offset,
+   ingress takes no pair until the next ``START``. The flush starts once
+   that word has been taken and the ingress, the window, the MSHRs, the
+   pipeline, the weight fetch and the AXI reads are all idle, so every taken
+   pair has been accumulated and no refill is pending. The pick reorders
+   pairs, so the last pair taken is not always the last written.
+
+10. **AXI errors.** A response other than OKAY sets ``STATUS.AXI_ERROR`` one
+    cycle after its handshake, and the transfer completes with the data
+    returned. Nothing waits for a retry. An error in the same cycle as a
+    write that clears the bit wins, so the bit stays set.
+
+Output miss
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - when
+     - step
+   * - cycle 4 of the pair
+     - The output tag misses. The pair holds, the pick stops, and the victim's
+       tag and dirty bit are taken.
+   * - next cycle
+     - The refill is requested from the AXI master. Its AR waits only for the
+       read-after-write guard, and its order against the victim's AW is free,
+       because the rows differ.
+   * - first cycle with no pair in cycles 5 to 10
+     - A dirty victim is read and offered for write-back. The write-back data
+       comes straight from the macros, which are read again in every cycle
+       that the write-back waits.
+   * - refill beat arrives
+     - The beat is kept in its own clock-gated register.
+   * - write-back handed to the AXI master (at once for a clean or invalid
+       victim), beat present
+     - The refill is written through the adder's second input, the tag is
+       written, the valid bit set and the dirty bit cleared.
+   * - next cycle
+     - The held pair hits and leaves cycle 4.
+
+Flush
+~~~~~
+
+The flush reads the 128 output tags, one row a cycle. A dirty row starts a
+write-back, and the scan stalls on a dirty row while the write-back slot is
+busy. After the last row it waits until no write-back is pending or lacks its
+B response, clears every output valid and dirty bit, and signals done a cycle
+later, which clears ``BUSY`` and sets ``DONE``. The flush takes at least 128
+cycles, and 128 dirty rows take about 384, because write-backs leave at most
+one every three cycles.
+
+AXI master
+~~~~~~~~~~
+
+Reads come from three sources, and the refill goes first because it holds the
+pipeline, then the weights, then the fills. The fill and weight requests each
+enter a one-entry holding register, which empties on the edge that loads the
+AR register and takes the next request on the following edge, so each of
+them issues at most one AR every two cycles. The refill is one at a time. One adder forms the address for every source. A row, line or
+offset index is at most 24 bits wide, so only address bits 28:5 are added and
+bits 39:29 take the base or the base plus one, which keeps the carry chain to
+24 bits at 1 GHz. Write-backs use the same split.
+
+The R channel is registered at the north edge. IDs 0 to 7 go to the fill
+register, ID 8 to the weight bank being loaded (``m_axi_rlast`` selects the
+half), and ID 9 to the refill register. ``m_axi_rready`` is high while the
+core is out of reset and the fill register is empty, and ``m_axi_bready``
+while the core is out of reset.
+
+A write-back is taken into a stage with its row and data, its address is
+formed in the next cycle, and then AW and W are offered together. The stage
+takes a new write-back only when it is empty, so write-backs leave at most one
+every three cycles.
+
+The read-after-write guard keeps the rows of the four oldest outstanding
+write-backs in order of acceptance. B responses return in that order because
+every AWID is 0. A refill whose row equals one of them, by an exact compare
+of all 24 bits, waits for that B response. While more than four write-backs
+are outstanding the later rows are not kept, and a refill taken then waits
+for the B response of every earlier write-back.
 
 Model-checked decisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Two Murphi models check these rules (``make model``, with Rumur), and *Models*
-gives their runs, sizes and traces. ``model/pipeline.m`` steps the scheduler
-and the output cache one clock at a time, from the ingress register to the
-accumulate. ``model/messages.m`` takes one step per message and adds the
-weight banks and offsets. Both run at the smallest size at which requests collide: three
-pairs, two feature sets of two tags, two MSHRs, two output rows on one output
-index and two write-backs in flight. They check that every pair reads its own
-line and weights, that every product is added exactly once to a resident row,
-that a refill returns every sum written before it, that done comes only with
-every product in memory, that no response arrives that its endpoint does not
+Two Murphi models check these rules (``make model``, with Rumur), and
+*Models* gives their runs, sizes and traces. ``model/pipeline.m`` steps the
+scheduler, the feature cache and the output cache one clock at a time, from
+the ingress register to the accumulate, at the points of the RTL described
+above. ``model/messages.m`` takes one step per message and adds the weight
+banks, the offsets and the flush. Both run at the smallest size at which
+requests collide: three pairs, two feature sets of one line with two tags
+each, two MSHRs, two output rows on one output index and two write-backs in
+flight, with a window of two entries in the pipeline model and two offsets in
+the message model. They check that every pair reads its own line and
+weights, that every product is added exactly once to a resident row, that a
+refill returns every sum written before it, that done comes only with every
+product in memory, that no response arrives that its endpoint does not
 expect, and that the layer can always complete.
-
-Both pass as specified. Each decision below replaced a rule as first planned,
-and the models keep that rule as a variant that must still fail with its
-counterexample:
 
 .. list-table::
    :header-rows: 1
-   :widths: 62 8 30
 
-   * - decision
+   * - run
+     - states
+     - time (4 threads)
+     - result
+   * - ``pipeline.m`` as built
+     - 1,094,097
+     - 17 s
+     - no error, liveness holds
+   * - ``messages.m`` as built
+     - 3,739,231
+     - about 110 s
+     - no error, liveness holds
+   * - 18 variants, one rule or check each
+     -
+     - under 2 s each, about 20 s for the hang
+     - each fails with its counterexample
+
+Each decision below replaced a rule as first planned or is a check that the
+RTL needs, and the models keep a variant without it that must still fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 8 20 28
+
+   * - decision as built
      - rule
-     - planned rule fails with
-   * - A fill waits while a ready window entry (one picked in this cycle
-       included) or the pair at the output tag stage belongs to the victim's
-       set. The check is by set index, because any such pair uses the line
-       that the set holds.
-     - 1
-     - a held pair reads another line
-   * - The install never waits for the pair at the output tag stage.
-     - 1, 4
-     - a hang with ``m_axi_rready`` low
-   * - Cycle 2 decides with the valid bits, reservations and MSHRs as they
-       stand after the install and request of that same cycle, and takes the
-       tag of any install to its set while it waits there.
+     - variant
+     - variant fails with
+   * - A fill waits while a ready entry or the issue register is in its set.
      - 2
-     - a pair reads another line
-   * - The victim is read in the first cycle in which cycles 5 to 10 hold no
-       pair.
+     - ``FILL_RULE 0``, ``ISSUE_CHECK 0``
+     - a held pair reads another line
+   * - A fill waits while the pair in cycle 2 or the pair leaving cycle 1 is
+       in its set with another line.
+     - 2
+     - ``CYCLE2_CHECK 0``, ``CYCLE1_CHECK 0``
+     - a hit reads another line
+   * - One fill at a time in a set.
+     - 2
+     - ``SET_CHECK 0``
+     - an install into a set tagged for another line
+   * - The install never waits for a held pair.
+     - 4
+     - ``FILL_RULE 2``
+     - a hang with ``m_axi_rready`` low
+   * - Cycle 1 reads the valid bit of an install finishing in that cycle.
      - 5
-     - a product written to a row that is not resident
-   * - A refill waits for the B responses of its row's write-backs.
+     - ``VALID_BYPASS 0``
+     - an entry waits on an MSHR of another line
+   * - Cycle 2 writes an entry ready when its MSHR finishes.
+     - 5
+     - ``WAKE_BYPASS 0``
+     - an entry waits on an MSHR of another line
+   * - Cycle 1 compares with the pair in cycle 2.
+     - 1
+     - ``MISS_SHARE 0``
+     - two MSHRs hold one line (order is kept, an MSHR and a fill are lost)
+   * - Cycle 1 leaves room for the pair in cycle 2.
+     - 1
+     - ``ADMIT_RULE 0``
+     - a window overflow
+   * - The victim is read with cycles 5 to 10 empty.
      - 6
+     - ``VICTIM_RULE 0``
+     - a product written to a row that is not resident
+   * - A refill waits for the B responses of its row.
+     - 7
+     - ``RAW_GUARD 0``
      - a refill returns stale data
-   * - One bypass stage holds the previous cycle's write. A refill write never
-       feeds it.
-     - 5
+   * - One bypass stage holds the previous cycle's write.
+     - 6
+     - ``OUT_BYPASS 0``
      - an accumulate reads a stale sum
-   * - The flush waits until the last word of the final offset has been taken
-       and every taken pair has been written (a count of taken against written
-       pairs).
-     - 8
-     - done reported with a pair unwritten
+   * - The flush waits until every taken pair has been written.
+     - 9
+     - ``FLUSH_RULE 0``, ``FLUSH_RULE 1``
+     - done with a pair not written
 
-The models also fixed these details, which the RTL follows:
-
-* A miss enters the window as a missing entry without an MSHR. One fill a
-  cycle is requested from the window, for the oldest missing entry whose set
-  is not reserved, whose victim is not needed and for which an MSHR is free.
-  In that cycle the MSHR is allocated, the AR is queued, the set is reserved
-  with the new tag, and every missing entry of the same line is attached to
-  the MSHR.
-* A waiting entry is never looked up again through the tag macro. An install
-  makes ready every entry on its MSHR and every missing entry of its line.
-  Missing entries of other lines in that set stay missing and request their
-  own fill. A lookup to a set reserved for another tag gives a missing entry,
-  and one to a set reserved for its own tag waits on that MSHR.
-* An install writes the four banks, the tag macro and the valid bit in any
-  cycle in which no pair leaves the output tag stage, and the pick stops while
-  a fill waits. A fill is therefore installed in the first or second cycle
-  after it lands. The tag read in cycle 1 holds for the install cycle, because
-  the tag macro has one port.
-* ``m_axi_rready`` is the inverse of the install register's full flag for
-  every ID. IDs 0 to 7 go to the install register, ID 8 to the bank being
-  loaded and ID 9 to the refill register.
-* A pair reads its bank, and sets the dirty bit, in the cycle in which it
-  leaves the output tag stage. A miss holds the pair and stops the pick in
-  the same cycle. The refill AR goes out from the next cycle, once no
-  write-back of that row lacks its B response, and the refill is written
-  after the victim read.
-* A pair leaves ingress only when the weights of its own offset are loaded.
-
-The message model leaves out cycle timing, the window size and the lookup
-pipeline. The pipeline model leaves out the weights, the skid buffer and
-the four rows of a line. Neither has the AR and AW handshakes, more than one
-output index, resets, AXI errors, the configuration ring or the four-column
-mode. The ring and the resets are covered by the testbench and the two-node
-ring test, and every counterexample above is a directed testbench case.
+The message model leaves out cycle timing, the lookup pipeline and the window
+size, and takes an MSHR at the fill request instead of at the lookup, which
+allows more waiting misses than the RTL. The pipeline model leaves out the
+weights and the ingress waits, the skid buffer, the R input register and the
+four rows of a line, and can return a fill beat sooner than the RTL, which
+only adds orders. Neither has the AR and AW handshakes, more than one output
+index, resets, AXI errors, the configuration ring or the four-column mode.
+With four pairs the pipeline model also passes, with 27,940,433 states in
+683 s, which is past the five-minute limit, so ``make model`` runs three. At
+three pairs two states are not reached: the fill and install registers full
+together, and an install that would wait past its second cycle without the
+pick stop. The ring and the resets are covered by the testbench and
+``tests/ring_chain``, and the ``+test=conflict`` run of the testbench holds
+directed cases built from the counterexamples.
 
 Sustained rate and read latency
 -------------------------------
@@ -400,29 +562,33 @@ sustained rate assumes ``L = 40``, and the workload runs at that latency.
 With two weight banks, the weights of offset ``k + 2`` are fetched into the
 bank that offset ``k`` frees, while offset ``k + 1`` runs. The fetch is
 hidden when offset ``k + 1`` has at least as many pairs as there are cycles
-between the acceptance of the last pair of offset ``k`` and the release of
-the first pair of offset ``k + 2`` from ingress:
+between the release of the last pair of offset ``k`` from ingress (its cycle
+1) and the release of the first pair of offset ``k + 2``:
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-   * - last pair of offset ``k`` drains to the end of the multipliers
-       (cycles 1 to 8)
+   * - last pair of offset ``k`` reaches the end of the multipliers (cycles 2
+       to 9), and the bank is freed
      - 8
-   * - weight read registered at the north edge
+   * - weight request taken into the AXI master's holding register
+     - 1
+   * - AR register loaded
      - 1
    * - AR handshake to the first beat
      - ``L``
    * - two beats
      - 2
-   * - second beat written into the bank from the north-edge register
-     - 1
-   * - loaded bank seen at ingress
+   * - second beat in the R input register, written into the bank
      - 1
    * - total
      - ``L + 13``
+
+The first pair of offset ``k + 2`` leaves ingress in the next cycle. This
+count assumes that ``m_axi_arready`` is high and that no refill competes for
+the AR register.
 
 At ``L = 40`` an offset of at least 53 pairs keeps the unit at one pair a
 cycle on hits. A shorter offset is correct but slower, at ``N / (L + 13)``
@@ -439,12 +605,12 @@ Layers
 
 ``START`` fetches the weights of offsets 0 and 1. The first pair waits at
 ingress until bank 0 is loaded. Offsets follow one another by their ``last``
-words, and offset ``k`` uses bank ``k mod 2``. Once every pair of the final
-offset has been accumulated, the flush walks the output cache, writes back
-each dirty row (one AW and one W beat each), clears the output valid bits and
-sets ``DONE`` after the last B response. The flush takes at least one cycle
-for each dirty row. The feature cache keeps its lines across layers unless
-``INVALIDATE`` is written.
+words, and offset ``k`` uses bank ``k mod 2``. Once the last word of the
+final offset has been taken and every pair of the layer has been accumulated,
+the flush walks the output cache, writes back each dirty row (one AW and one
+W beat each), clears the output valid bits and sets ``DONE`` after the last B
+response, in at least 128 cycles (see Flush). The feature cache keeps its
+lines across layers unless ``INVALIDATE`` is written.
 
 What software must do
 ~~~~~~~~~~~~~~~~~~~~~
@@ -491,7 +657,8 @@ Crossings
    * - request op, address and data
      - ``ring_clk``
      - ``clk``
-     - held from the rise of the strobe until the acknowledge is seen
+     - held in the node's 44-bit word register from the rise of the strobe
+       until the acknowledge is seen
    * - acknowledge
      - ``clk``
      - ``ring_clk``
@@ -517,13 +684,39 @@ A ring request for this unit crosses to ``clk`` by a four-phase handshake.
 The node registers the request's op, address and data and raises the strobe.
 The core sees the strobe through its synchronizer, reads the held fields,
 executes the access, holds the response and raises the acknowledge. The node
-sees the acknowledge, takes the response, drops the strobe and sends the
-response in the first empty slot. The core drops the acknowledge when it sees
-the strobe low. The node raises the strobe for its next request only once it
-sees the acknowledge low, and the core executes a request only after it has
-seen the strobe low since its own reset. Only the strobe and the
-acknowledge pass through synchronizers. On an idle ring the response leaves about four ``ring_clk``
-cycles after the request arrived.
+sees the acknowledge, takes the response into the same word register, drops
+the strobe and sends the response in the first empty slot. The core drops the
+acknowledge when it sees the strobe low. The node raises the strobe for its
+next request only once it sees the acknowledge low, and after its own reset
+the core executes a request only once it has seen the strobe low. Only the
+strobe and the acknowledge pass through synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - step
+     - edge
+   * - request taken off the ring
+     - ``ring_clk`` edge 0
+   * - strobe raised, once the synchronized acknowledge is low
+     - ``ring_clk`` edge 1
+   * - strobe seen by the core
+     - 2 or 3 ``clk`` edges later
+   * - access executed, response registered, acknowledge raised
+     - the next ``clk`` edge
+   * - acknowledge seen by the node
+     - ``ring_clk`` edge 3
+   * - response taken, strobe dropped
+     - ``ring_clk`` edge 4
+   * - response leaves the node, if the slot is empty
+     - ``ring_clk`` edge 5
+   * - acknowledge dropped
+     - the ``clk`` edge after the core sees the strobe low
+
+On an idle ring the response therefore leaves on the fifth ``ring_clk`` edge
+after the one that took the request, or one edge later when a synchronizer
+resolves late.
 
 A ring reset reaches the core only as the fall of the request strobe, which
 the node clears on its first edge in reset. A write that the core has already
@@ -538,25 +731,45 @@ Resets
 
 Each domain has its own reset, and a reset of one leaves the other running.
 The outcome at the ports is given in *SCU interface*. ``scu_reset_sync``
-clears its first flop pair at once when its pin falls and releases it on the
-second edge after the pin rises. That output is the domain's asynchronous
-reset. The core's synchronous reset comes from a second flop pair, so it is
-asserted two ``clk`` edges after ``rst_n`` falls and ends four ``clk`` edges
-after ``rst_n`` rises. The ring node uses the asynchronous reset as a
-synchronous clear, so it is cleared on the first ``ring_clk`` edge in reset
-and acts again from the third edge after ``ring_rst_n`` rises. Every flop
-except those of the reset synchronizers has a synchronous reset or none,
-because ASAP7 scan flops have no asynchronous reset.
+clears its first flop pair at once when its pin falls and releases it two
+edges after the pin rises. That output is the domain's asynchronous reset.
+The core's synchronous reset comes from a second flop pair. In ``scan_mode``
+both synchronizers pass their pins straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - asserted
+     - released
+   * - core asynchronous reset
+     - when ``rst_n`` falls
+     - on the second ``clk`` edge after ``rst_n`` rises
+   * - core synchronous reset
+     - on the second ``clk`` edge after ``rst_n`` falls
+     - on the fourth ``clk`` edge after ``rst_n`` rises
+   * - ring asynchronous reset
+     - when ``ring_rst_n`` falls
+     - on the second ``ring_clk`` edge after ``ring_rst_n`` rises
+
+The ring node uses its asynchronous reset as a synchronous clear, so it is
+cleared on the first ``ring_clk`` edge in reset and acts again from the third
+edge after ``ring_rst_n`` rises. Every flop except those of the reset
+synchronizers has a synchronous reset or none, because ASAP7 scan flops have
+no asynchronous reset.
 
 The handshake outputs are treated by whether their partner shares the reset.
-The AXI valids and readies are forced low at once by the asynchronous reset,
+The AXI valids are gated by the core asynchronous reset and fall at once,
 because the router shares ``rst_n`` as ARESETn and is itself in reset.
-``ring_out_valid`` is forced low at once by ``ring_rst_n``, which the whole
-ring and its master share. The kernel-map unit is not reset by ``rst_n``, so
-``pair_ready`` is a flop that the synchronous core reset clears, on the edge
-given in *SCU interface*. It changes only on a ``clk`` edge, so its fall can
-never land in the partner's setup window. A word taken before that edge is
-lost with the job.
+``m_axi_bready`` and ``m_axi_rready`` are gated by both core resets, so they
+fall at once and rise only on the edge that releases the logic behind them.
+``ring_out_valid`` is gated by the ring asynchronous reset, which the whole
+ring and its master share, and ``ring_out_data`` is zero while it is low. The
+kernel-map unit is not reset by ``rst_n``, so ``pair_ready`` is the AND of
+its flop and the inverted synchronous core reset, itself a flop, and falls on
+the edge that asserts that reset. It changes only on a ``clk`` edge, so its
+fall can never land in the partner's setup window. A word taken before that
+edge is lost with the job.
 
 The node sees the core leave reset through its two-flop synchronizer, which
 takes more than one ``ring_clk`` period after the asynchronous core reset is
@@ -629,7 +842,7 @@ budget counts from the mean clock arrival at the registers.
      - ``BUFx8_ASAP7_75t_R``
      - 10 fF
      - 420 ps
-     - skid buffer flops, ``pair_ready`` from a flop
+     - skid buffer flops, ``pair_ready`` from a flop through one gate
    * - ``ring_in_*``, ``ring_out_*``
      - ring stages of the neighbouring units
      - ``BUFx4_ASAP7_75t_R``
@@ -658,8 +871,8 @@ budget counts from the mean clock arrival at the registers.
 Inside the block, an AXI path has 1,000 - 375 - 28 = 597 ps, and about 560 ps
 after the 5% derate and the flop setup. A pair path has 1,000 - 420 - 28 =
 552 ps, about 520 ps after derate. A ring path has 4,000 - 2,000 - 28 =
-1,972 ps. The AXI valids and readies pass one gate after their flop, which
-forces them low in reset, and the 560 ps covers it. The resets are not timed
+1,972 ps. The AXI valids and readies and ``pair_ready`` pass one gate after
+their flop, which forces them low in reset, and the budgets cover it. The resets are not timed
 to an edge, because they assert at any time and release only through
 ``scu_reset_sync``. Their path to the synchronizer is bounded instead.
 
@@ -686,7 +899,8 @@ them, are estimates until a slow view exists.
    * - AXI
      - 375 ps outside, about 560 ps inside, registered at the north edge
    * - pair stream
-     - 420 ps outside, about 520 ps inside, ``pair_ready`` from a flop
+     - 420 ps outside, about 520 ps inside, ``pair_ready`` from a flop through
+       one gate
    * - ring
      - 2 ns outside of the 4 ns period
    * - pick loop
@@ -874,7 +1088,8 @@ The scan flop cost is that of ``SDFHx1_ASAP7_75t_R`` (0.365 um2) over
 Status
 ------
 
-The model results above come from the runs that *Models* records. Every
-timing, area and power figure in this document is a budget or an estimate,
-and none was measured. Measured figures are recorded in ``runs/`` and in the
+The model results above come from the runs that *Models* records, and the
+hit latency of 11 cycles from the hit latency test. Every timing, area and
+power figure in this document is a budget or an estimate, and none was
+measured. Measured figures are recorded in ``runs/`` and in the
 results table of the README.
