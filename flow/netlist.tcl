@@ -1,0 +1,68 @@
+# Netlist queries on the database
+
+proc signal_pins {inst direction} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq $direction} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc loads_of {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)[^_]*_ASAP7} [[$inst getMaster] getName]]
+}
+
+# Follow a net back through buffers, inverters and clock gates to a port.
+# Returns the port name and the number of inversions, or an empty list.
+proc net_source {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [list [string map {\\ {}} [$bterm getName]] $inversions]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    set inputs [signal_pins $inst INPUT]
+    if {[string match ICG* $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master_name] && [llength $inputs] == 1} {
+      if {[string match *INV* $master_name]} {
+        incr inversions
+      }
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
