@@ -40,7 +40,7 @@ define run_openroad
 	echo "make: $(3) took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
 endef
 
-.PHONY: all synth floorplan pdn global-place place ci-flow check-floorplan model FORCE
+.PHONY: all synth floorplan pdn global-place place ci-flow check-floorplan picture model ci FORCE
 
 all: place
 
@@ -99,6 +99,29 @@ CHECK_DB ?= $(BUILD)/5_place.odb
 check-floorplan: $(CHECK_DB)
 	@CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl 2>&1 \
 	  | grep -E '^(check_floorplan|  PASS|  FAIL|  NOTE)|ERROR'
+
+# Draw the placed layout: cells by threshold flavor, macros, M7 channels
+picture: $(BUILD)/5_place.odb
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/5_place.def -rd png_file=$(BUILD)/reports/5_place.png
+
+# Continuous integration: function checks, own tests, the flow through global placement,
+# the early sign-off on the placed database and the floorplan targets
+CI_OUT := build/ci
+SIGNOFF_JOBS ?= 8
+ci:
+	@echo "ci: sign-off function checks"
+	signoff run signoff/scu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
+	@echo "ci: reference model tests"
+	python3 -m pytest -q model
+	@echo "ci: ring chain and hit latency"
+	bash tests/ring_chain/run.sh
+	bash tests/hit_latency/run.sh
+	@echo "ci: flow through global placement"
+	$(MAKE) ci-flow
+	@echo "ci: early sign-off on the placed database"
+	signoff run signoff/scu.toml --early $(BUILD)/4_gpl.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/4_gpl.odb
 
 # Protocol models
 model:

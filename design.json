@@ -69,8 +69,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/scu_func.sdc",
-      "constraints/scu_shift.sdc"
+      "constraints/scu_func.sdc"
     ]
   },
   "goal": {
