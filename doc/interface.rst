@@ -219,8 +219,10 @@ reads, one weight read and one output row read are outstanding at a time.
      - ``OUTPUT_BASE + 32 row``
      - 1
 
-The order of the weight fetches is free. Fills and weight reads each issue at
-most one AR every two cycles, write-backs at most one every three cycles, so
+The order of the weight fetches is free. Fills and weight reads each offer a new
+AR at most once every two cycles (after an ``arready`` stall two handshakes
+of one source can fall in consecutive cycles), write-backs at most one AW
+every three cycles, so
 a flush of 128 dirty rows takes at least about 384 cycles.
 
 Read responses may return in any order across IDs, and in order within an

@@ -40,6 +40,7 @@ module scu_axi_memory (
   int read_latency = 40;
   int read_jitter = 0;
   int ar_stall = 0;
+  int ar_pause = 0;
   int r_gap = 0;
   int aw_stall = 0;
   int w_stall = 0;
@@ -68,6 +69,9 @@ module scu_axi_memory (
   int r_errors_taken = 0;
   int b_errors_taken = 0;
   longint last_fill_cycle = -100;
+  longint last_fill_ar = -100;
+  longint last_weight_ar = -100;
+  longint last_aw = -100;
   int edges_since_release = 0;
 
   // Contents by 32-byte line, a fixed pattern where never written
@@ -93,6 +97,9 @@ module scu_axi_memory (
   // Handshakes since the last reset
   int aw_taken = 0;
   int w_taken = 0;
+
+  // Cycles left with arready low after an AR
+  int ar_pause_left = 0;
 
   // Beats on the R and B channels
   int r_tag = 0;
@@ -179,6 +186,10 @@ module scu_axi_memory (
     write_due.delete();
     foreach (outstanding[i]) outstanding[i] = 0;
     reads_outstanding = 0;
+    ar_pause_left = 0;
+    last_fill_ar = -100;
+    last_weight_ar = -100;
+    last_aw = -100;
     aw_taken = 0;
     w_taken = 0;
     r_tag = 0;
@@ -253,6 +264,17 @@ module scu_axi_memory (
     if (awaddr[4:0] != 5'd0) fail($sformatf("awaddr %h not aligned to 32 bytes", awaddr));
     if (araddr[4:0] != 5'd0) fail($sformatf("araddr %h not aligned to 32 bytes", araddr));
 
+    // Check that fills and weight reads each offer a new AR at most every two cycles
+    if (arvalid && !ar_waiting) begin
+      if (arid <= 4'd7) begin
+        if (cycle - last_fill_ar < 2) fail("fill AR offered in the cycle after the previous one");
+        last_fill_ar = cycle;
+      end else if (arid == 4'd8) begin
+        if (cycle - last_weight_ar < 2) fail("weight AR offered in the cycle after the previous one");
+        last_weight_ar = cycle;
+      end
+    end
+
     // Check that every handshake is held with a stable payload
     if (ar_waiting && (!arvalid || {arid, araddr, arlen[3:0]} != ar_held)) begin
       fail("AR dropped or changed before arready");
@@ -299,6 +321,12 @@ module scu_axi_memory (
         fail($sformatf("read of %h before the B response of its write", araddr));
       end
     end
+
+    // Check the write-back rate
+    if (awvalid && awready) begin
+      if (cycle - last_aw < 3) fail($sformatf("AW %0d cycles after the previous AW", cycle - last_aw));
+      last_aw = cycle;
+    end
   endtask
 
   task automatic accept_transfers();
@@ -315,6 +343,7 @@ module scu_axi_memory (
       outstanding[arid]++;
       reads_outstanding++;
       ar_count++;
+      ar_pause_left = ar_pause;
     end
 
     // Retire an R beat
@@ -409,7 +438,12 @@ module scu_axi_memory (
       drop_all();
     end else begin
       int pick;
-      arready = !percent(ar_stall);
+      if (ar_pause_left > 0) begin
+        arready = 0;
+        ar_pause_left--;
+      end else begin
+        arready = !percent(ar_stall);
+      end
       awready = !percent(aw_stall);
       wready = !hold_w && !percent(w_stall);
 

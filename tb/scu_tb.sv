@@ -1130,6 +1130,7 @@ module scu_tb;
     run_layer(1, 20000);
     u_memory.read_latency = 1;
     u_memory.b_fixed = 0;
+    u_memory.ar_pause = 0;
     foreach (u_memory.id_delay[i]) u_memory.id_delay[i] = 0;
     u_memory.line_delay.delete();
   endtask
@@ -1210,6 +1211,67 @@ module scu_tb;
     for (int i = 0; i < 8; i++) add_pair(16 + 4 * i, 60 + i, 0);
     end_offset();
     model_case("eight write-backs waiting for B", 1);
+
+    // Two tags of one set, the fills answered in either order
+    for (int apart = 1; apart <= 10; apart += 3) begin
+      for (int order = 0; order < 2; order++) begin
+        string later;
+        later = order == 0 ? "row 1024" : "row 0";
+        u_memory.line_delay[feature[39:5]] = order == 0 ? 0 : apart;
+        u_memory.line_delay[feature[39:5] + 35'd256] = order == 0 ? apart : 0;
+        add_pair(0, 26, 0);
+        add_pair(1024, 27, 0);
+        add_pair(0, 28, 0);
+        add_pair(1024, 29, 0);
+        end_offset();
+        model_case($sformatf("two tags of one set, %s fill %0d cycles later", later, apart), 1);
+      end
+    end
+
+    // Second pair on a missing line, swept across the cycle in which the fill is installed. The fill beat
+    // arrives 14 cycles after the first pair at latency 1 and 32 cycles after it at latency 10.
+    for (int pass = 0; pass < 2; pass++) begin
+      int latency;
+      int first_gap;
+      latency = pass == 0 ? 1 : 10;
+      first_gap = pass == 0 ? 0 : 28;
+      for (int gap = first_gap; gap <= 20 + 18 * pass; gap++) begin
+        u_memory.read_latency = latency;
+        add_pair(0, 30, 0);
+        add_pair(0, 31, gap);
+        end_offset();
+        model_case($sformatf("lookup as an install finishes, pair %0d cycles later, fill latency %0d", gap, latency), 1);
+      end
+    end
+
+    // Back-to-back misses, then a full window on one held fill, then more lines than MSHRs
+    u_memory.read_latency = 20;
+    u_memory.line_delay[feature[39:5] + 35'd5] = 200;
+    for (int i = 0; i < 3; i++) add_pair(i, 80 + i, 0);
+    for (int i = 0; i < 40; i++) add_pair(20 + i % 4, 83 + i % 4, 0);
+    for (int i = 0; i < 9; i++) add_pair(4 * (40 + i), 90 + i, 0);
+    end_offset();
+    model_case("back-to-back misses with a full window", 1);
+
+    // Fill, weight and refill requests waiting on AR stalls of 20 cycles
+    u_memory.read_latency = 3;
+    u_memory.ar_pause = 20;
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 8; i++) add_pair(4 * (100 + 16 * i + k), 64 + 8 * k + i, 0);
+      add_pair(4 * (100 + k), (64 + 8 * k) | 128, 0);
+      end_offset();
+    end
+    model_case("fill and weight requests held by arready", 3);
+
+    // Last pair a hit that reads its bank after a refill, just ahead of the flush
+    for (int delay = 0; delay <= 8; delay += 4) begin
+      u_memory.id_delay[9] = delay;
+      add_pair(36, 100, 0);
+      end_offset();
+      add_pair(37, 101, 40);
+      end_offset();
+      model_case($sformatf("last pair a hit, refill %0d cycles late", delay), 2);
+    end
 
     // Back-to-back pairs to one row, hits only after a warm-up
     add_pair(16, 50, 0);
@@ -1604,6 +1666,41 @@ module scu_tb;
     end
   endtask
 
+  // Core reset at its minimum length in each ring cycle of a WRITE, then the first READ after it
+  task automatic core_reset_sweep(input int rounds);
+    real phases [3] = '{0.6, 1.9, 3.3};
+    for (int delay = 0; delay < rounds; delay++) begin
+      foreach (phases[p]) begin
+        logic [31:0] value;
+        logic [47:0] response;
+        bit dropped;
+        int write_ticket;
+        value = 32'(random64()) | 32'h20;
+        @(posedge ring_clk);
+        u_ring.send({OP_WRITE, 4'h0, REG_FEATURE_LO, value}, write_ticket);
+        @(posedge ring_clk);
+        #(delay * ring_period_ns + phases[p]);
+        rst_n = 0;
+        #(RESET_MIN_NS);
+        rst_n = 1;
+
+        u_ring.wait_ticket(write_ticket, response, dropped);
+        if (dropped || (response[47:44] != OP_WRITE_OK && response[47:44] != OP_CORE_RESET)) begin
+          fail($sformatf("WRITE across a core reset answered %h (dropped %0b)", response, dropped));
+        end
+
+        // The reset cleared the register, and the write must not run again after it
+        do begin
+          u_ring.request(OP_READ, REG_FEATURE_LO, 32'h0, response, dropped);
+        end while (!dropped && response[47:44] == OP_CORE_RESET);
+        if (dropped || response != {OP_READ_OK, 4'h0, REG_FEATURE_LO, 32'h0}) begin
+          fail($sformatf("first READ after a core reset %0.1f ring cycles into a WRITE answered %h, expected 0",
+                         delay + phases[p] / ring_period_ns, response));
+        end
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     int rows [$];
     int lines [$];
@@ -1615,6 +1712,8 @@ module scu_tb;
     u_memory.b_delay = 10;
     u_memory.reorder = 1;
     initial_reset();
+    note("core resets across a WRITE");
+    core_reset_sweep(8);
     distinct_lines(30, lines);
     distinct_rows(12, rows);
 
