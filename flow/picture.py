@@ -1,6 +1,4 @@
 # Layout picture
-#
-# Run by KLayout: klayout -zz -r flow/picture.py -rd def=DEF -rd png=PNG
 
 import os
 import pya
@@ -18,7 +16,7 @@ config.macro_resolution_mode = 1
 config.produce_obstructions = True
 options.lefdef_config = config
 view = pya.LayoutView()
-view.load_layout(globals()["def"], options, True)
+view.load_layout(def_file, options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
@@ -51,5 +49,5 @@ for index in layout.layer_indexes():
     view.insert_layer(view.end_layers(), node)
 
 view.zoom_fit()
-view.save_image(png, 1600, 1100)
-print("picture: wrote " + png)
+view.save_image(png_file, 1600, 1100)
+print("picture: wrote " + png_file)

@@ -53,4 +53,5 @@ puts $report "place: $total cells without taps and macros"
 close $report
 
 write_db $build_dir/5_place.odb
+write_def $build_dir/5_place.def
 puts "place: wrote $build_dir/5_place.odb"

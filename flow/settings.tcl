@@ -3,7 +3,7 @@
 # Design
 set design_name scu
 set build_dir build/scu
-set rtl_files [lsort [glob rtl/*.sv]]
+set rtl_files [lsort [glob -nocomplain rtl/*.sv]]
 set func_sdc constraints/scu_func.sdc
 set shift_sdc constraints/scu_shift.sdc
 
@@ -92,8 +92,9 @@ set m7_channel_count 9
 
 # Power grid (um)
 # M5 and M6 pairs follow the kit's stock pitch. M8 straps sit in the gaps between M6 pairs, so the
-# M5 to M8 stacks never touch an M6 strap of the other net. Pitches give about 0.4% static drop
-# per rail at 65 mW, against the 3% limit, which leaves the rest to the SoC's grid.
+# M5 to M8 stacks never touch an M6 strap of the other net. On the trial placement these pitches
+# gave a worst static drop of 1.6% on VDD and 1.9% on VSS (40 mW at SS, fed on the M9 straps),
+# under the M7 channels, where no stack may stand.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072

@@ -10,6 +10,9 @@ foreach lib [concat $slow_libs $macro_libs] {
 }
 
 # Read the RTL
+if {![llength $rtl_files]} {
+  error "synth: no RTL files in rtl/"
+}
 puts "synth: reading [llength $rtl_files] RTL files"
 read_slang --top $design_name --keep-hierarchy {*}$rtl_files
 hierarchy -check -top $design_name
