@@ -1,0 +1,78 @@
+Runs
+====
+
+Every run that decided something, with the commit of the scripts and RTL it
+used. Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with ideal
+clocks before the clock tree, placement parasitics, 5% derates on cells and
+nets, 10% on the macros and 28/8 ps uncertainty. No run has been routed, so
+overflow and DRC columns give what was measured or "not run".
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk (ps)
+     - TNS clk (ps)
+     - hold FF (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `R1 <r1-trial-snapshot.rst>`_
+     - before b4fa476 (scratch)
+     - placed
+     - -1.5
+     - -1.5
+     - -3.8
+     - not run
+     - not run
+     - 11,952 synth
+   * - `R2 <r2-first-placement.rst>`_
+     - 791d111
+     - placed
+     - -39.7
+     - -1,101
+     - -3.8
+     - 0 (trial global route)
+     - not run
+     - 13,492 placed
+   * - `R3 <r3-early-signoff.rst>`_
+     - 7d0f9c4
+     - early sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `R4 <r4-net-weights.rst>`_
+     - 791d111 (scratch)
+     - placed
+     - -39.7
+     - -1,117
+     - -13.8
+     - not run
+     - not run
+     - 13,492 placed
+   * - `R5 <r5-placement.rst>`_
+     - 8ec977d
+     - placed
+     - -39.7
+     - -1,101
+     - -13.8
+     - not run
+     - not run
+     - 13,492 placed
+   * - `F1 <f1-function-checks.rst>`_
+     - 77009bd
+     - sign-off function group
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+``scu_place.png`` is the placed block of R5 (blue RVT, orange LVT, red SLVT,
+grey macros, green hatching the nine M7 channels kept for the SoC's buses).
