@@ -113,9 +113,10 @@ ci:
 	signoff run signoff/scu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
 	@echo "ci: reference model tests"
 	python3 -m pytest -q model
-	@echo "ci: ring chain and hit latency"
+	@echo "ci: ring chain, hit latency and four-state"
 	bash tests/ring_chain/run.sh
 	bash tests/hit_latency/run.sh
+	bash tests/four_state/run.sh
 	@echo "ci: flow through global placement"
 	$(MAKE) ci-flow
 	@echo "ci: early sign-off on the placed database"
@@ -128,3 +129,5 @@ model:
 	bash model/run.sh
 
 FORCE:
+
+include flow/backend.mk

@@ -101,20 +101,107 @@ dict for {macro pins} $macro_clocks {
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 
+# Balance the leaves. The tree builder balances gated branches against free ones only coarsely, so
+# the registers of each leaf net that are early move behind a chain of tree buffers, until they
+# arrive within a window below the late end of the tree. Arrivals are taken at the slow corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delay_cell [$db findMaster $clock_buffer]
+set step_ps 20.0
+set window_ps 35.0
+set added 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set groups {}
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[lindex [net_source $net] 0] ne "clk"} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set arrival [expr {[get_property $pin arrival_max_rise]}]
+      dict lappend groups [$net getName] [list $iterm $arrival]
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set floor [expr {[lindex $arrivals [expr {int(0.97 * [llength $arrivals])}]] - $window_ps}]
+  set inserted 0
+  dict for {name sinks} $groups {
+    set early {}
+    set total 0.0
+    foreach sink $sinks {
+      if {[lindex $sink 1] < $floor} {
+        lappend early [lindex $sink 0]
+        set total [expr {$total + [lindex $sink 1]}]
+      }
+    }
+    if {![llength $early]} {
+      continue
+    }
+    set count [expr {int(ceil(($floor - $total / [llength $early]) / $step_ps))}]
+    set net [$block findNet $name]
+    set driver [[driver_of $net] getInst]
+    lassign [centre [$driver getBBox]] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $delay_cell clkdelay_[incr added]]
+      set output [odb::dbNet_create $block clkdelay_net_$added]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+    }
+    foreach iterm $early {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr inserted $count
+  }
+  puts [format "cts: balance pass %d, registers %.1f to %.1f ps, floor %.1f ps, %d delay buffers" \
+    $pass [lindex $arrivals 0] [lindex $arrivals end] $floor $inserted]
+  if {$inserted == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Keep the repair off the tree, so that its buffers stay RVT and its balance holds
+set tree_cells {}
+foreach port {clk ring_clk} {
+  lappend tree_cells {*}[clock_tree_cells [[$block findBTerm $port] getNet]]
+}
+foreach inst $tree_cells {
+  $inst setDoNotTouch 1
+}
+puts "cts: [llength $tree_cells] clock tree cells"
+
 # Count port budgets from the built tree
 set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
 report_stage 7_cts_built
 
-# Repair setup at the slow corner and hold at the fast one, then legalize
+# Repair setup with scan shift held off, because shift runs at 100 MHz and sign-off holds scan_en
+# in every mode. Hold is repaired with scan_en free, so that the shift paths get their buffers.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_skew -digits 1
 report_stage 7_cts
 write_db $build_dir/7_cts.odb
 puts "cts: wrote $build_dir/7_cts.odb"

@@ -66,3 +66,28 @@ proc net_source {net} {
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Collect the buffers and inverters of a clock tree, through its clock gates
+proc clock_tree_cells {net} {
+  set cells {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match ICG* $master_name]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
+        lappend cells $inst
+        lappend pending [[lindex [signal_pins $inst OUTPUT] 0] getNet]
+      }
+    }
+  }
+  return $cells
+}

@@ -22,6 +22,8 @@ proc report_stage {stage} {
 
   set lines {}
   lappend lines [format "%-22s %s" stage $stage]
+  # Judge setup with scan shift off and hold with it free, as the repairs do
+  set shift_free [expr {[info exists ::scan_en_free] && $::scan_en_free}]
   foreach {label corner check} {
     "setup wns, slow" slow max
     "setup tns, slow" slow max
@@ -31,10 +33,16 @@ proc report_stage {stage} {
     "hold wns, slow" slow min
   } {
     set scene [sta::find_scene $corner]
+    if {$shift_free && $check eq "max"} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
     if {[string match *tns* $label]} {
       set value [sta::total_negative_slack_scene_cmd $scene $check]
     } else {
       set value [sta::worst_slack_scene $scene $check]
+    }
+    if {$shift_free && $check eq "max"} {
+      unset_case_analysis [get_ports scan_en]
     }
     lappend lines [format "%-22s %.1f ps" $label [expr {$value * 1e12}]]
   }

@@ -2,7 +2,7 @@
 # Build and run the two-node ring chain test with Icarus Verilog
 here=$(cd "$(dirname "$0")" && pwd)
 rtl="$here/../../rtl"
-build=${BUILD_DIR:-/tmp/ring_chain}
+build=${BUILD_DIR:-build/ring_chain}
 node=${RING_NODE:-$rtl/scu_ring_node.sv}
 mkdir -p "$build"
 

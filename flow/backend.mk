@@ -1,0 +1,72 @@
+# Back end: scan stitching to GDS, and the project's own checks
+
+BACKEND_TCL := flow/report.tcl flow/netlist.tcl
+SCAN_INPUTS := $(BUILD)/5_place.odb flow/scan_stitch.tcl $(BACKEND_TCL) $(OPEN) $(SDC)
+CTS_INPUTS := $(BUILD)/6_scan.odb flow/cts.tcl $(BACKEND_TCL) $(OPEN) $(SDC)
+GRT_INPUTS := $(BUILD)/7_cts.odb flow/global_route.tcl $(BACKEND_TCL) $(OPEN) $(SDC)
+ROUTE_INPUTS := $(BUILD)/8_grt.odb flow/detail_route.tcl $(BACKEND_TCL) $(OPEN)
+FINISH_INPUTS := $(BUILD)/9_route.odb flow/finish.tcl $(BACKEND_TCL) $(OPEN) $(SDC)
+GDS_INPUTS := $(BUILD)/final.def flow/gds.py
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: scan cts global-route route finish gds scan-shift four-state measure backend-checks
+
+scan: $(BUILD)/6_scan.odb
+cts: $(BUILD)/7_cts.odb
+global-route: $(BUILD)/8_grt.odb
+route: $(BUILD)/9_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/scan.inputs: $(BUILD)/5_place.odb FORCE
+	$(call record_inputs,$(SCAN_INPUTS))
+
+$(BUILD)/cts.inputs: $(BUILD)/6_scan.odb FORCE
+	$(call record_inputs,$(CTS_INPUTS))
+
+$(BUILD)/grt.inputs: $(BUILD)/7_cts.odb FORCE
+	$(call record_inputs,$(GRT_INPUTS))
+
+$(BUILD)/route.inputs: $(BUILD)/8_grt.odb FORCE
+	$(call record_inputs,$(ROUTE_INPUTS))
+
+$(BUILD)/finish.inputs: $(BUILD)/9_route.odb FORCE
+	$(call record_inputs,$(FINISH_INPUTS))
+
+$(BUILD)/gds.inputs: $(BUILD)/final.def FORCE
+	$(call record_inputs,$(GDS_INPUTS))
+
+$(BUILD)/6_scan.odb: $(BUILD)/scan.inputs
+	$(call run_openroad,flow/scan_stitch.tcl,$@,6_scan)
+
+$(BUILD)/7_cts.odb: $(BUILD)/cts.inputs
+	$(call run_openroad,flow/cts.tcl,$@,7_cts)
+
+$(BUILD)/8_grt.odb: $(BUILD)/grt.inputs
+	$(call run_openroad,flow/global_route.tcl,$@,8_grt)
+
+$(BUILD)/9_route.odb: $(BUILD)/route.inputs
+	$(call run_openroad,flow/detail_route.tcl,$@,9_route)
+
+$(BUILD)/final.odb: $(BUILD)/finish.inputs
+	$(call run_openroad,flow/finish.tcl,$@,final)
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
+
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
+	@mkdir -p $(LOGS)
+	@echo "make: flow/gds.py -> $@"
+	@$(KLAYOUT_PYTHON) flow/gds.py scu $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log | grep '^gds: '
+
+# Own checks: chains on the final netlist, unknowns after reset in the RTL, and the targets
+# that signoff does not measure
+scan-shift: $(BUILD)/final.v
+	BUILD_DIR=$(BUILD)/tests/scan_shift bash tests/scan_shift/run.sh $(BUILD)/final.v
+
+four-state:
+	BUILD_DIR=$(BUILD)/tests/four_state bash tests/four_state/run.sh
+
+measure: $(BUILD)/final.odb $(BUILD)/5_place.odb
+	BUILD_DIR=$(BUILD)/tests/measure bash tests/measure/run.sh $(BUILD)/final.odb $(BUILD)/5_place.odb
+
+backend-checks: four-state scan-shift measure

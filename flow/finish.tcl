@@ -1,0 +1,56 @@
+# Final database, DEF and netlist
+
+source flow/open.tcl
+source flow/report.tcl
+read_db $build_dir/9_route.odb
+set block [ord::get_db_block]
+
+# Connect the supplies of every cell added since the power grid
+global_connect
+
+# Check that every row is full: the sites under cells must cover the rows
+set dbu [$block getDbUnitsPerMicron]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set covered 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set covered [expr {$covered + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set empty_um2 [expr {($row_area - $covered) / $dbu / $dbu}]
+puts [format "finish: %.2f um2 of the rows hold no cell" $empty_um2]
+if {$empty_um2 > 0.01} {
+  utl::error FLW 40 "rows are not filled"
+}
+
+# Write the database and the DEF before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+puts "finish: wrote $build_dir/final.odb and $build_dir/final.def"
+
+# Write the netlist without fill, tap and decap cells
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[physical_only $master]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build_dir/final.v
+puts "finish: wrote $build_dir/final.v"
+
+# Time the functional mode on extracted parasitics, as sign-off does
+set ::clock_tree_built 1
+read_constraints $func_sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+report_stage final
+report_checks -path_delay max -corner slow -group_path_count 3 -format end
+report_checks -path_delay min -corner fast -group_path_count 3 -format end
