@@ -42,8 +42,13 @@ Figures come from the run records in `runs/`.
   same cycle (`runs/r2-first-placement.rst`). It meets the placement target
   but leaves no room for the clock tree. An RTL change before RTL freeze is
   needed.
-- Scan chains are swapped in but not stitched; clock tree, routing, GDS and
-  the full `signoff run` have not been run.
+- Scan chains are swapped in on the placed database of record. The scripts
+  for stitching, clock tree, routing, finish and GDS (`flow/backend.mk`) are
+  written; stitching and the clock tree have run on a copy of the placed
+  database, routing has not produced a routed database yet, and the full
+  `signoff run` has not been run. After the tree the register arrivals spread
+  too far for the 30 ps port-register limit, and setup was -56.8 ps on the
+  same output tag loop.
 - Four mutants survive; each is argued equivalent at the ports in
   `runs/f1-function-checks.rst`.
 - The block is one flat level, so flat timing across a hierarchy does not
@@ -77,6 +82,8 @@ Python 3 with pytest, and Rumur for `make model`.
 make place            # synthesis through detailed placement, build/scu/5_place.odb
 make check-floorplan  # floorplan and scan targets on the placed database
 make model            # Murphi models (not part of CI; about 4 minutes)
+make cts              # scan stitching and clock tree (in progress)
+make scan-shift four-state measure   # own checks on the later databases
 ```
 
 The test command, which CI runs through `.ci/run`:
@@ -86,6 +93,6 @@ make ci
 ```
 
 It runs `signoff run signoff/scu.toml --only lock,design,bench,coverage,mutants`,
-the reference model tests, the ring-chain and hit-latency tests, the flow
+the reference model tests, the ring-chain, hit-latency and four-state tests, the flow
 through global placement, `signoff run --early` on the placed database and
 the floorplan target check.
