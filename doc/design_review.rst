@@ -119,7 +119,9 @@ Testbench runs are named by their plusargs.
      - The output tag compare is a stage of its own after the pick. A miss
        holds the pair there and stops the pick, and the pick loop has its own
        budget of about 500 ps.
-     - placed timing at SS in the flow runs (``runs/``)
+     - placed timing at SS in the flow runs (``runs/``). Still open: the
+       stage's hold answer gates the pick in the same cycle, and that loop is
+       the worst path placed (-39.7 ps, run R2) and after the clock tree.
    * - R10
      - With two weight banks, an offset of 64 pairs at a read latency of 100
        cycles leaves the unit at 0.57 pairs a cycle.
