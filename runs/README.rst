@@ -64,6 +64,15 @@ overflow and DRC columns give what was measured or "not run".
      - not run
      - not run
      - 13,492 placed
+   * - `R6 <r6-scan-and-tree.rst>`_
+     - 28db9f9
+     - clock tree built, repair stopped
+     - -92.5
+     - -16,494
+     - -63.7
+     - not run
+     - not run
+     - 9,719 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group
