@@ -94,7 +94,7 @@ Testbench runs are named by their plusargs.
      - high
      - Fill beats pass through the AXI master's fill register into one
        install register. The pick stops while the install register is full,
-       so the banks are written within two cycles, and ``m_axi_rready`` drops
+       so the banks are written within three cycles, and ``m_axi_rready`` drops
        only while the fill register holds a beat. The refill beat has a
        register of its own.
      - ``model/pipeline.m``, ``model/messages.m``, ``+test=mixed +seed=1
@@ -116,12 +116,18 @@ Testbench runs are named by their plusargs.
        a 128:1 read of the tags and a 17-bit compare in one cycle, about
        1,000 to 1,130 ps with margins.
      - medium
-     - The output tag compare is a stage of its own after the pick. A miss
-       holds the pair there and stops the pick, and the pick loop has its own
-       budget of about 500 ps.
-     - placed timing at SS in the flow runs (``runs/``). Still open: the
-       stage's hold answer gates the pick in the same cycle, and that loop is
-       the worst path placed (-39.7 ps, run R2) and after the clock tree.
+     - The output tag compare is a stage of its own after the pick, and the
+       pick loop has its own budget of about 500 ps. A miss holds the pair
+       there, and the next pair picked waits behind it in a one-entry issue
+       skid. The pick needs only an empty skid, so the hold answer enables
+       just the issue register and the skid's valid flop and no longer
+       reaches the pick, the window or the age matrix. Through the pick it
+       had been the worst path placed (-39.7 ps, run R2) and after the clock
+       tree.
+     - ``model/pipeline.m`` (``SKID_CHECK 0`` fails), ``+test=conflict`` and
+       ``+test=layers`` (pairs picked into the skid behind held pairs),
+       ``+test=workload`` (one pair a cycle), ``tests/hit_latency`` (11
+       cycles). Placed timing has not been run with the skid.
    * - R10
      - With two weight banks, an offset of 64 pairs at a read latency of 100
        cycles leaves the unit at 0.57 pairs a cycle.
@@ -148,11 +154,12 @@ Testbench runs are named by their plusargs.
      - high
      - A pending MSHR requests its fill only when no other fill of its set
        is in flight, no ready window entry and no pair in the issue register,
-       held or not, is in its set, and no pair in cycle 2 or leaving cycle 1
-       is in its set with another line. The install never waits.
-     - ``model/pipeline.m``, ``model/messages.m``, ``+test=conflict`` (fill
-       during a held pick, install against a held pair, hit behind a fill
-       request)
+       held or not, or in the issue skid is in its set, and no pair in cycle
+       2 or leaving cycle 1 is in its set with another line. The install
+       never waits.
+     - ``model/pipeline.m`` (``ISSUE_CHECK 0`` and ``SKID_CHECK 0`` fail),
+       ``model/messages.m``, ``+test=conflict`` (fill during a held pick,
+       install against a held pair, hit behind a fill request)
    * - S2
      - The flush could report done while accepted pairs still waited at
        ingress for weights, and their sums were lost. A pair arriving during

@@ -161,12 +161,13 @@ Hit pipeline
        entry
    * - 3
      - pick
-     - oldest ready entry selected and read into the issue register
+     - oldest ready entry selected and read into the issue register, or
+       into the issue skid while the issue register holds
    * - 4
      - output tag
      - output tag compared. A hit reads its feature bank and sets the dirty
-       bit on the edge that ends the cycle. A miss holds the pair here and
-       stops the pick
+       bit on the edge that ends the cycle. A miss holds the pair here, and
+       the next pair picked waits in the issue skid
    * - 5
      - row
      - bank data selected and registered
@@ -257,18 +258,80 @@ triangular age matrix that records which of every two entries is older. The
 pick forms the oldest ready entry as a one-hot vector from that matrix and
 reads its fields into the issue register through an AND-OR tree, and the
 entry is cleared on the same edge. The pick stops in every cycle in which the
-pair in the issue register is held, or in which a fill beat waits for its
-bank cycle. At four columns it also waits for the issue register to be empty,
-so a pair leaves cycle 4 at most every second cycle.
+issue skid is full, or in which a fill beat waits for its bank cycle. At four
+columns it waits instead for the issue register to be empty, so a pair leaves
+cycle 4 at most every second cycle and the skid stays empty.
 
 The pick loop has a budget of about 500 ps of the 972 ps left after
 uncertainty. The output tag compare (a 128:1 select of the tag, valid and
 dirty flops and a 17-bit compare) would take it to 1,000 to 1,130 ps with
-clocking margins, so the compare has a stage of its own, and only its result
-(``issue_hold``) reaches the pick, as an enable. To keep that path short, the
-output cache decodes the pair's index and the flush index separately and ORs
-the selected entries instead of multiplexing the index, and in the feature
-cache ``issue_hold`` steers only the bank pins.
+clocking margins, so the compare has a stage of its own, and its result
+(``issue_hold``) does not reach the pick. It enables only the issue register
+and the skid's valid flop, which closes a shorter loop from the issue
+register back to itself. To keep that loop short, the output cache decodes
+the pair's index and the flush index separately and ORs the selected entries
+instead of multiplexing the index, and in the feature cache ``issue_hold``
+steers only the bank pins.
+
+Issue skid
+~~~~~~~~~~
+
+The issue skid is a one-entry register behind the issue register, with the
+same fields (set, feature bank, weight bank and output row). It lets the
+pick run from registered state only. The pick needs an empty skid and never
+looks at ``issue_hold``, so while the issue register holds on an output
+miss, one more pair can be picked and waits in the skid. The table gives the
+next state in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - issue register
+     - skid
+     - pick
+     - issue register takes
+     - skid takes
+   * - empty, or leaving
+     - empty
+     - yes
+     - the picked pair
+     - nothing
+   * - empty, or leaving
+     - empty
+     - no
+     - nothing (empty)
+     - nothing
+   * - empty, or leaving
+     - full
+     - never
+     - the skid's pair
+     - nothing (empty)
+   * - held
+     - empty
+     - yes
+     - nothing (keeps its pair)
+     - the picked pair
+   * - held
+     - empty
+     - no
+     - nothing (keeps its pair)
+     - nothing
+   * - held
+     - full
+     - never
+     - nothing (keeps its pair)
+     - nothing (keeps its pair)
+
+Because the pick waits for an empty skid, no cycle both drains the skid and
+picks, so pairs leave cycle 4 in the order in which they were picked, and
+none is lost or taken twice. When a held pair hits and leaves, the skid's
+pair follows in the next cycle and the pick resumes in that cycle, so the
+hit stream continues without a gap. On a hit-only pair list the skid is
+never used, so it adds no cycle to a hit. While a fill beat waits for its
+bank cycle the pick stops and the skid drains into the issue register (rule
+4 below). The fill request (rule 2) and the idle condition that lets the
+flush start (rule 9) both count the skid's pair, because it has not yet read
+its bank.
 
 Ordering rules
 --------------
@@ -304,6 +367,8 @@ are those of the hit pipeline.
       * - the issue register holds no pair of its set, held or not
         - a pair held on an output miss reading the new line after its
           refill
+      * - the issue skid holds no pair of its set
+        - a pair waiting behind a held one reading the new line
       * - neither the pair in cycle 2 nor the pair leaving cycle 1 is in its
           set with another line
         - a pair that read the old tag entering the window as a hit
@@ -327,10 +392,12 @@ are those of the hit pipeline.
    register and from there into the install register of the feature cache
    once that is empty. The install writes only the four banks, in any cycle
    in which no pair reads its bank (the issue register empty or held), and
-   the pick stops while the install register is full. A beat is therefore
-   installed in the first or second cycle after it arrives, and it waits on
-   nothing else. ``m_axi_rready`` is low only while the fill register holds a
-   beat, so no deadlock can form through the R channel.
+   the pick stops while the install register is full. The issue skid still
+   drains, so the pairs in the issue register and in the skid can each take
+   one bank cycle first. A beat is therefore installed within three cycles
+   of its arrival, and it waits on nothing else. ``m_axi_rready`` is low
+   only while the fill register holds a beat, so no deadlock can form
+   through the R channel.
 
 5. **Wake-up.** In the cycle after the install the valid flop is set, the
    MSHR is freed and every entry waiting on it is made ready. Two bypasses
@@ -378,8 +445,8 @@ Output miss
    * - when
      - step
    * - cycle 4 of the pair
-     - The output tag misses. The pair holds, the pick stops, and the victim's
-       tag and dirty bit are taken.
+     - The output tag misses. The pair holds, the next pair picked waits in
+       the issue skid, and the victim's tag and dirty bit are taken.
    * - next cycle
      - The refill is requested from the AXI master. Its AR waits only for the
        read-after-write guard, and its order against the victim's AW is free,
@@ -464,14 +531,14 @@ expect, and that the layer can always complete.
      - time (4 threads)
      - result
    * - ``pipeline.m`` as built
-     - 1,094,097
-     - 17 s
+     - 1,137,313
+     - 20 s
      - no error, liveness holds
    * - ``messages.m`` as built
      - 3,739,231
      - about 110 s
      - no error, liveness holds
-   * - 18 variants, one rule or check each
+   * - 19 variants, one rule or check each
      -
      - under 2 s each, about 20 s for the hang
      - each fails with its counterexample
@@ -491,6 +558,10 @@ RTL needs, and the models keep a variant without it that must still fail.
      - 2
      - ``FILL_RULE 0``, ``ISSUE_CHECK 0``
      - a held pair reads another line
+   * - A fill waits while the issue skid holds a pair of its set.
+     - 2
+     - ``SKID_CHECK 0``
+     - a pair in the skid reads another line
    * - A fill waits while the pair in cycle 2 or the pair leaving cycle 1 is
        in its set with another line.
      - 2
@@ -519,7 +590,7 @@ RTL needs, and the models keep a variant without it that must still fail.
    * - Cycle 1 leaves room for the pair in cycle 2.
      - 1
      - ``ADMIT_RULE 0``
-     - a window overflow
+     - a window overflow, or a miss with no free MSHR
    * - The victim is read with cycles 5 to 10 empty.
      - 6
      - ``VICTIM_RULE 0``
@@ -540,15 +611,17 @@ RTL needs, and the models keep a variant without it that must still fail.
 The message model leaves out cycle timing, the lookup pipeline and the window
 size, and takes an MSHR at the fill request instead of at the lookup, which
 allows more waiting misses than the RTL. The pipeline model leaves out the
-weights and the ingress waits, the skid buffer, the R input register and the
-four rows of a line, and can return a fill beat sooner than the RTL, which
-only adds orders. Neither has the AR and AW handshakes, more than one output
+weights and the ingress waits, the ingress skid buffer, the R input register
+and the four rows of a line, and can return a fill beat sooner than the RTL,
+which only adds orders. Neither has the AR and AW handshakes, more than one output
 index, resets, AXI errors, the configuration ring or the four-column mode.
-With four pairs the pipeline model also passes, with 27,940,433 states in
-683 s, which is past the five-minute limit, so ``make model`` runs three. At
-three pairs two states are not reached: the fill and install registers full
-together, and an install that would wait past its second cycle without the
-pick stop. The ring and the resets are covered by the testbench and
+With four pairs the pipeline model also passes, with 29,980,465 states in
+735 s, which is past the five-minute limit, so ``make model`` runs three. At
+three pairs three states are not reached: the fill and install registers
+full together, an install that would wait past its third cycle without the
+pick stop, and the issue skid draining while a beat waits to install, which
+is the only way that an install reaches its third cycle. Four pairs reach
+the last one. The ring and the resets are covered by the testbench and
 ``tests/ring_chain``, and the ``+test=conflict`` run of the testbench holds
 directed cases built from the counterexamples.
 

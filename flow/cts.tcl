@@ -32,8 +32,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_clocks] macros taken off the clock nets"
 
-# Build the tree from one RVT buffer size
-set clock_buffer BUFx12f_ASAP7_75t_R
+# Build the tree from one LVT buffer size. RVT buffers gave 0.45 ns of insertion, and the 5% derate
+# on that much tree cost about 30 ps of setup.
+set clock_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
 
 # Find the buffers that drive registers below a clock net, without passing a clock gate
@@ -176,7 +177,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
 }
 
-# Keep the repair off the tree, so that its buffers stay RVT and its balance holds
+# Keep the repair off the tree, so that its buffers keep their size and its balance holds
 set tree_cells {}
 foreach port {clk ring_clk} {
   lappend tree_cells {*}[clock_tree_cells [[$block findBTerm $port] getNet]]

@@ -3,12 +3,18 @@
 # Design
 set design_name scu
 set build_dir build/scu
+if {[info exists ::env(SCU_BUILD_DIR)]} {
+  set build_dir $::env(SCU_BUILD_DIR)
+}
 set rtl_files [lsort [glob -nocomplain rtl/*.sv]]
 set func_sdc constraints/scu_func.sdc
 set shift_sdc constraints/scu_shift.sdc
 
 # Run the same thread count everywhere, so that every run repeats exactly
 set thread_count 8
+if {[info exists ::env(SCU_THREADS)]} {
+  set thread_count $::env(SCU_THREADS)
+}
 
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7

@@ -12,6 +12,7 @@ const
   -- Rule variants, 0 is the rule as first planned or a check left out
   FILL_RULE: 1;      -- 0 only ready window entries hold a fill back, 1 as built, 2 issue register unchecked and the install waits for it
   ISSUE_CHECK: 1;    -- 0 a fill request ignores the issue register
+  SKID_CHECK: 1;     -- 0 a fill request ignores the pair in the skid
   CYCLE2_CHECK: 1;   -- 0 a fill request ignores the pair in cycle 2
   CYCLE1_CHECK: 1;   -- 0 a fill request ignores the pair moving out of cycle 1
   SET_CHECK: 1;      -- 0 a fill request ignores a fill in flight for its set
@@ -52,6 +53,13 @@ type
   slot_r: record
     valid: boolean;
     pair: pair_t;
+  end;
+
+  -- The issue register and the skid keep each pair's place in pick order
+  issue_r: record
+    valid: boolean;
+    pair: pair_t;
+    order: pair_t;
   end;
 
   -- Cycle 2 holds the hit and the MSHR match resolved from the cycle 1 reads
@@ -112,12 +120,17 @@ var
   fill_mshr: mshr_t;
   install_full: boolean;
   install_mshr: mshr_t;
-  install_wait: 0..1;
+  install_wait: 0..2;
   install_done: boolean;
   done_mshr: mshr_t;
 
+  -- Issue register, skid and the count of pairs picked and issued
+  stage4: issue_r;
+  skid: issue_r;
+  picks: pair_count_t;
+  issues: pair_count_t;
+
   -- Output cache, one index shared by every row
-  stage4: slot_r;
   pipe: array [stage_t] of accumulate_r;
   last_write: last_write_r;
   oc_valid: boolean;
@@ -204,6 +217,13 @@ begin
   undefine slot.pair;
 end;
 
+procedure clear_issue(var slot: issue_r);
+begin
+  slot.valid := false;
+  undefine slot.pair;
+  undefine slot.order;
+end;
+
 procedure clear_accumulate(var stage: accumulate_r);
 begin
   stage.valid := false;
@@ -281,7 +301,10 @@ begin
   install_done := false;
   undefine done_mshr;
 
-  clear_slot(stage4);
+  clear_issue(stage4);
+  clear_issue(skid);
+  picks := 0;
+  issues := 0;
   for k: stage_t do
     clear_accumulate(pipe[k]);
   end;
@@ -361,15 +384,18 @@ begin
   if install_full then
     install_set := set_of(mshr_line[install_mshr]);
     install_now := !leave4;
-    if FILL_RULE = 2 & stage4.valid & pair_set(stage4.pair) = install_set then
+    if FILL_RULE = 2
+       & ((stage4.valid & pair_set(stage4.pair) = install_set)
+          | (skid.valid & pair_set(skid.pair) = install_set)) then
       install_now := false;
     end;
 
-    -- Check that a beat waits at most two cycles in the install register
+    -- Check that a beat waits at most three cycles in the install register,
+    -- the last two behind the issue register and the skid draining
     if install_now | FILL_RULE = 2 then
       install_wait := 0;
     else
-      assert install_wait = 0 "fill held in the install register for a third cycle";
+      assert install_wait < 2 "fill held in the install register for a fourth cycle";
       install_wait := install_wait + 1;
     end;
   end;
@@ -377,9 +403,9 @@ begin
     done_set := set_of(mshr_line[done_mshr]);
   end;
 
-  -- Pick the oldest ready entry unless cycle 4 holds or a beat waits to install
+  -- Pick the oldest ready entry unless the skid is full or a beat waits to install
   pick := false;
-  if (!stage4.valid | leave4) & !install_full then
+  if !skid.valid & !install_full then
     for e: slot_t do
       if !pick & e < window_count & window[e].ready then
         pick := true;
@@ -450,6 +476,9 @@ begin
                      e < window_count & window[e].ready & pair_set(window[e].pair) = s
                    end;
     if FILL_RULE = 1 & ISSUE_CHECK = 1 & stage4.valid & pair_set(stage4.pair) = s then
+      victim_used := true;
+    end;
+    if FILL_RULE = 1 & SKID_CHECK = 1 & skid.valid & pair_set(skid.pair) = s then
       victim_used := true;
     end;
     if FILL_RULE != 0 & CYCLE2_CHECK = 1 & stage2.valid
@@ -548,10 +577,12 @@ begin
     p := stage4.pair;
     s := pair_set(p);
     assert !isundefined(set_data[s]) & set_data[s] = pair_line[p] "pair reads another line";
+    assert stage4.order = issues "pair issued out of pick order";
+    issues := issues + 1;
     oc_dirty := true;
     pipe[5].valid := true;
     pipe[5].pair := p;
-    clear_slot(stage4);
+    clear_issue(stage4);
   end;
 
   if wrote then
@@ -629,13 +660,27 @@ begin
     end;
   end;
 
-  -- Pick into the issue register
-  if pick then
+  -- Load the issue register from the skid or the pick, or the skid from the
+  -- pick behind a held pair
+  if !stage4.valid & skid.valid then
+    assert !pick "pick with the skid full";
+    stage4 := skid;
+    clear_issue(skid);
+  elsif pick then
     assert window[pick_slot].pair = pick_pair "pick lost its entry";
-    stage4.valid := true;
-    stage4.pair := pick_pair;
+    if stage4.valid then
+      skid.valid := true;
+      skid.pair := pick_pair;
+      skid.order := picks;
+    else
+      stage4.valid := true;
+      stage4.pair := pick_pair;
+      stage4.order := picks;
+    end;
+    picks := picks + 1;
     remove_entry(pick_slot);
   end;
+  assert stage4.valid | !skid.valid "skid full behind an empty issue register";
 
   -- Write the cycle 2 pair into the window
   if stage2.valid then
@@ -690,7 +735,7 @@ begin
   if flush_state = FL_IDLE & pairs_sent = PAIRS
      & (forall q: pair_t do pair_written[q] end)
      & (!(oc_valid & oc_dirty) | wb_count < WB_DEPTH) then
-    assert miss_state = OM_NONE & pipe_empty() & !stage4.valid & window_count = 0
+    assert miss_state = OM_NONE & pipe_empty() & !stage4.valid & !skid.valid & window_count = 0
       "flush with work in flight";
     assert (forall n: mshr_t do mshr_state[n] = M_FREE end) & !tag_write & !fill_full
            & !install_full & !install_done

@@ -85,13 +85,14 @@ check messages_no_raw_guard "$here/messages.m" "refill returned stale data" RAW_
 check pipeline_fill_plan "$here/pipeline.m" "pair reads another line" FILL_RULE=0
 check pipeline_install_waits "$here/pipeline.m" "liveness property .layer completes. violated" FILL_RULE=2
 check pipeline_no_issue_check "$here/pipeline.m" "pair reads another line" ISSUE_CHECK=0
+check pipeline_no_skid_check "$here/pipeline.m" "pair reads another line" SKID_CHECK=0
 check pipeline_no_cycle2_check "$here/pipeline.m" "pair reads another line" CYCLE2_CHECK=0
 check pipeline_no_cycle1_check "$here/pipeline.m" "pair reads another line" CYCLE1_CHECK=0
 check pipeline_no_set_check "$here/pipeline.m" "install into a set tagged for another line" SET_CHECK=0
 check pipeline_no_valid_bypass "$here/pipeline.m" "entry waits on an MSHR of another line" VALID_BYPASS=0
 check pipeline_no_wake_bypass "$here/pipeline.m" "entry waits on an MSHR of another line" WAKE_BYPASS=0
 check pipeline_no_miss_share "$here/pipeline.m" "two MSHRs hold one line" MISS_SHARE=0
-check pipeline_admit_one "$here/pipeline.m" "window overflow" ADMIT_RULE=0
+check pipeline_admit_one "$here/pipeline.m" "window overflow|miss with no free MSHR" ADMIT_RULE=0
 check pipeline_early_victim "$here/pipeline.m" "product written to a row that is not resident" VICTIM_RULE=0
 check pipeline_no_raw_guard "$here/pipeline.m" "refill returned stale data" RAW_GUARD=0
 check pipeline_no_bypass "$here/pipeline.m" "accumulate read a stale sum" OUT_BYPASS=0

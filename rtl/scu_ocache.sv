@@ -90,9 +90,10 @@ module scu_ocache #(
   logic         write_enable;
   logic [6:0]   write_index;
 
-  // Look up the picked pair, or the scanned row during a flush. Decode both
+  // Look up the issued pair, or the scanned row during a flush. Decode both
   // indexes and OR the selected entries instead of multiplexing the index,
-  // because issue_hold gates the pick in the same cycle.
+  // because issue_hold enables the scheduler's issue register in the same
+  // cycle.
   assign issue_low = (8'd1 << issue_out_row[2:0]) & {8{!flushing}};
   assign issue_high = 16'd1 << issue_out_row[6:3];
   assign scan_low = (8'd1 << scan_index[2:0]) & {8{flushing}};

@@ -107,6 +107,13 @@ module scu_sched #(
   logic                     picked_weight_bank;
   logic [23:0]              picked_out_row;
 
+  // Skid behind the issue register
+  logic                     skid_valid;
+  logic [7:0]               skid_set;
+  logic [1:0]               skid_feature_bank;
+  logic                     skid_weight_bank;
+  logic [23:0]              skid_out_row;
+
   // Fill request
   logic [2:0]               candidate;
   logic [2:0]               candidate_next;
@@ -234,10 +241,11 @@ module scu_sched #(
   assign install_set = miss_set[install_id];
 
   // Request a fill only while nothing can still read the line it replaces:
-  // a ready entry or a picked pair in the set, or a pair in the lookup
-  // stages that may hit it. The tag macro is written with the new tag in the
-  // cycle after the request, with ingress held for that cycle, so no lookup
-  // reads the old tag once the set is reserved.
+  // a ready entry or a picked pair in the set, in the issue register or the
+  // skid, or a pair in the lookup stages that may hit it. The tag macro is
+  // written with the new tag in the cycle after the request, with ingress
+  // held for that cycle, so no lookup reads the old tag once the set is
+  // reserved.
   assign miss_pending = miss_valid & ~miss_reserved;
   assign candidate_line = miss_line[candidate];
   assign candidate_set = candidate_line[7:0];
@@ -252,6 +260,7 @@ module scu_sched #(
 
   assign victim_used = |victim_entry
                     || (issue_valid && issue_set == candidate_set)
+                    || (skid_valid && skid_set == candidate_set)
                     || (lookup_valid_q && lookup_line[7:0] == candidate_set && lookup_line != candidate_line)
                     || (tag_read && head_line[7:0] == candidate_set && head_line != candidate_line);
 
@@ -427,10 +436,13 @@ module scu_sched #(
     end
   end
 
-  // At four columns a pair takes two cycles, so the issue register must
-  // have emptied before the next pick
+  // Pick while the skid is empty. The output tag answer (issue_hold) comes
+  // late in the cycle, so it only enables the issue register, and a pair
+  // picked behind a held one waits in the skid. At four columns a pair takes
+  // two cycles, so the issue register must have emptied before the next pick
+  // and the skid stays empty.
   if (PHASES == 1) begin : g_every_cycle
-    assign pick_room = !issue_valid || !issue_hold;
+    assign pick_room = !skid_valid;
   end else begin : g_every_other_cycle
     assign pick_room = !issue_valid;
   end
@@ -439,23 +451,39 @@ module scu_sched #(
   assign pick = |entry_pickable && pick_room && !install_pending;
   assign issue_advance = !issue_valid || !issue_hold;
 
+  // Load the issue register from the skid first, then from the pick
   always_ff @(posedge clk) begin
     if (reset) begin
       issue_valid <= 1'b0;
-    end else if (issue_advance) begin
-      issue_valid <= pick;
+      skid_valid <= 1'b0;
+    end else begin
+      if (issue_advance) begin
+        issue_valid <= skid_valid || pick;
+      end
+      skid_valid <= issue_hold && (skid_valid || pick);
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue_advance) begin
-      issue_set <= picked_set;
-      issue_feature_bank <= picked_feature_bank;
-      issue_weight_bank <= picked_weight_bank;
-      issue_out_row <= picked_out_row;
+      issue_set <= skid_valid ? skid_set : picked_set;
+      issue_feature_bank <= skid_valid ? skid_feature_bank : picked_feature_bank;
+      issue_weight_bank <= skid_valid ? skid_weight_bank : picked_weight_bank;
+      issue_out_row <= skid_valid ? skid_out_row : picked_out_row;
     end
   end
 
-  assign sched_idle = !lookup_valid_q && occupancy == 6'd0 && !issue_valid && miss_valid == '0 && !tag_write;
+  // Copy the picked fields while the skid is empty
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_set <= picked_set;
+      skid_feature_bank <= picked_feature_bank;
+      skid_weight_bank <= picked_weight_bank;
+      skid_out_row <= picked_out_row;
+    end
+  end
+
+  assign sched_idle = !lookup_valid_q && occupancy == 6'd0 && !issue_valid && !skid_valid
+                   && miss_valid == '0 && !tag_write;
 
 endmodule

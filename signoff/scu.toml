@@ -35,6 +35,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
 
+# AXI fields that the block never varies: 32-byte beats at aligned addresses, one or two beats,
+# write ID 0 and full strobes
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_wstrb", "m_axi_wlast",
+  "m_axi_arsize", "m_axi_arburst",
+  "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]",
+  "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+  "m_axi_arlen[1]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "fixed by the interface: 256-bit INCR beats at 32-byte aligned addresses, at most two beats, write ID 0, full strobes"
+
+# Static IR drop: the SoC's M9 grid joins each of the block's M9 straps at the north and south
+# edges, and a bump row over the middle of the block feeds each strap at its centre
+[power]
+sources.VDD = [
+  ["M9", 16.88, 1.5], ["M9", 16.88, 64.12], ["M9", 16.88, 126.75],
+  ["M9", 38.48, 1.5], ["M9", 38.48, 64.12], ["M9", 38.48, 126.75],
+  ["M9", 60.08, 1.5], ["M9", 60.08, 64.12], ["M9", 60.08, 126.75],
+  ["M9", 81.68, 1.5], ["M9", 81.68, 64.12], ["M9", 81.68, 126.75],
+  ["M9", 103.28, 1.5], ["M9", 103.28, 64.12], ["M9", 103.28, 126.75],
+  ["M9", 124.88, 1.5], ["M9", 124.88, 64.12], ["M9", 124.88, 126.75],
+  ["M9", 146.48, 1.5], ["M9", 146.48, 64.12], ["M9", 146.48, 126.75],
+  ["M9", 168.08, 1.5], ["M9", 168.08, 64.12], ["M9", 168.08, 126.75],
+  ["M9", 189.68, 1.5], ["M9", 189.68, 64.12], ["M9", 189.68, 126.75]]
+sources.VSS = [
+  ["M9", 6.08, 1.5], ["M9", 6.08, 64.12], ["M9", 6.08, 126.75],
+  ["M9", 27.68, 1.5], ["M9", 27.68, 64.12], ["M9", 27.68, 126.75],
+  ["M9", 49.28, 1.5], ["M9", 49.28, 64.12], ["M9", 49.28, 126.75],
+  ["M9", 70.88, 1.5], ["M9", 70.88, 64.12], ["M9", 70.88, 126.75],
+  ["M9", 92.48, 1.5], ["M9", 92.48, 64.12], ["M9", 92.48, 126.75],
+  ["M9", 114.08, 1.5], ["M9", 114.08, 64.12], ["M9", 114.08, 126.75],
+  ["M9", 135.68, 1.5], ["M9", 135.68, 64.12], ["M9", 135.68, 126.75],
+  ["M9", 157.28, 1.5], ["M9", 157.28, 64.12], ["M9", 157.28, 126.75],
+  ["M9", 178.88, 1.5], ["M9", 178.88, 64.12], ["M9", 178.88, 126.75]]
+
 # Drivers and loads at the ports, as the SDC of each mode sets them
 [[timing.port]]
 name = ["m_axi_*"]
