@@ -177,6 +177,105 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
 }
 
+# Reorder each scan chain by clock leaf. Chains were stitched by location before the tree existed,
+# so neighbours on different leaf nets needed hold buffers on about 40% of the links. Flops that
+# share a leaf net now follow one another, and the chain keeps its flops, ports and synchronizer pairs.
+proc next_scan_flop {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[is_buffer $inst]} {
+        lappend pending [[lindex [signal_pins $inst OUTPUT] 0] getNet]
+      }
+    }
+  }
+  utl::error FLW 50 "scan chain from [$net getName] ends without a scan_out port"
+}
+
+set scan_outputs {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_out\\?\[([0-9]+)\\?\]$} [$bterm getName] -> chain]} {
+    dict set scan_outputs $chain $bterm
+  }
+}
+set relinked 0
+set boundaries 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\\?\[([0-9]+)\\?\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set head [$bterm getNet]
+  if {[llength [loads_of $head]] == 1 && [is_buffer [[lindex [loads_of $head] 0] getInst]]} {
+    set head [[lindex [signal_pins [[lindex [loads_of $head] 0] getInst] OUTPUT] 0] getNet]
+  }
+
+  # Trace the chain as stitched
+  set flops {}
+  set flop [next_scan_flop $head]
+  while {$flop ne ""} {
+    lappend flops $flop
+    set flop [next_scan_flop [[$flop findITerm QN] getNet]]
+  }
+
+  # Group its units by leaf net, each group at the mean position of its units
+  set groups {}
+  set index 0
+  for {set position 0} {$position < [llength $flops]} {incr position} {
+    set flop [lindex $flops $position]
+    set unit [list $flop]
+    if {[regexp {\.meta$} [regsub {\$.*$} [$flop getName] {}]]} {
+      lappend unit [lindex $flops [incr position]]
+    }
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] [list $position $unit]
+  }
+  set keyed {}
+  dict for {leaf units} $groups {
+    set total 0.0
+    foreach unit $units {
+      set total [expr {$total + [lindex $unit 0]}]
+    }
+    lappend keyed [list [expr {$total / [llength $units]}] $units]
+  }
+  set ordered {}
+  foreach group [lsort -real -index 0 $keyed] {
+    foreach unit [lindex $group 1] {
+      lappend ordered {*}[lindex $unit 1]
+    }
+  }
+
+  # Find the scan_out buffer's input before relinking
+  set out_net [[dict get $scan_outputs $chain] getNet]
+  set tail_pin [lindex [signal_pins [[driver_of $out_net] getInst] INPUT] 0]
+
+  # Relink SI pins in the new order and let the old scan-only buffers go
+  set old_nets {}
+  set previous $head
+  foreach flop $ordered {
+    set scan_in [$flop findITerm SI]
+    lappend old_nets [$scan_in getNet]
+    $scan_in disconnect
+    $scan_in connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  lappend old_nets [$tail_pin getNet]
+  $tail_pin disconnect
+  $tail_pin connect $previous
+  foreach net $old_nets {
+    remove_dangling $net
+  }
+  incr relinked [llength $ordered]
+  incr boundaries [expr {[dict size $groups] - 1}]
+}
+puts "cts: scan chains reordered by leaf net, $relinked flops, $boundaries links between leaf nets"
+
 # Keep the repair off the tree, so that its buffers keep their size and its balance holds
 set tree_cells {}
 foreach port {clk ring_clk} {

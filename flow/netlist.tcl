@@ -91,3 +91,25 @@ proc clock_tree_cells {net} {
   }
   return $cells
 }
+
+# Remove ties and buffers that are left driving nothing
+proc remove_dangling {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL" && [llength [loads_of $net]] == 0 && [llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    set next NULL
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
+        return
+      }
+      set inputs [signal_pins $inst INPUT]
+      if {[llength $inputs] == 1} {
+        set next [[lindex $inputs 0] getNet]
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}

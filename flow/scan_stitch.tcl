@@ -28,28 +28,6 @@ proc add_port_buffer {name bterm} {
   return $inst
 }
 
-# Remove ties and buffers that are left driving nothing
-proc remove_dangling {net} {
-  global block
-  while {$net ne "NULL" && [llength [loads_of $net]] == 0 && [llength [$net getBTerms]] == 0} {
-    set driver [driver_of $net]
-    set next NULL
-    if {$driver ne ""} {
-      set inst [$driver getInst]
-      if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
-        return
-      }
-      set inputs [signal_pins $inst INPUT]
-      if {[llength $inputs] == 1} {
-        set next [[lindex $inputs 0] getNet]
-      }
-      odb::dbInst_destroy $inst
-    }
-    odb::dbNet_destroy $net
-    set net $next
-  }
-}
-
 # Return the scan flops of the reset synchronizers to plain flops. Their first pair has an
 # asynchronous reset, so the synchronizer stays out of scan and is bypassed in scan_mode.
 set restored 0
