@@ -266,12 +266,13 @@ The pick loop has a budget of about 500 ps of the 972 ps left after
 uncertainty. The output tag compare (a 128:1 select of the tag, valid and
 dirty flops and a 17-bit compare) would take it to 1,000 to 1,130 ps with
 clocking margins, so the compare has a stage of its own, and its result
-(``issue_hold``) does not reach the pick. It enables only the issue register
-and the skid's valid flop, which closes a shorter loop from the issue
-register back to itself. To keep that loop short, the output cache decodes
-the pair's index and the flush index separately and ORs the selected entries
-instead of multiplexing the index, and in the feature cache ``issue_hold``
-steers only the bank pins.
+(``issue_hold``) does not reach the pick. In its own cycle it enables the
+issue register and the skid's valid flop, which closes a shorter loop from
+the issue register back to itself, and it also sets the dirty bit, starts a
+miss and sets the valid of cycle 5. To keep that loop short, the output cache
+decodes the pair's index and the flush index separately and ORs the selected
+entries instead of multiplexing the index. ``issue_hold`` does not reach the
+feature bank pins (see Bank port).
 
 Issue skid
 ~~~~~~~~~~
@@ -333,6 +334,38 @@ bank cycle the pick stops and the skid drains into the issue register (rule
 flush start (rule 9) both count the skid's pair, because it has not yet read
 its bank.
 
+Bank port
+~~~~~~~~~
+
+The chip enable, write enable and address of the four feature banks come
+from flops only, because ``issue_hold`` settles too late in the cycle for
+the macro pins. A flop (``hold_known``) records that the issue register is
+held and will still be held in the next cycle. Only the refill write turns
+an output miss into a hit, and the held pair leaves in the cycle after it, so
+the flop takes ``issue_hold`` in every cycle without a refill write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - condition
+   * - ``hold_known``
+     - set on the edge that ends a cycle in which ``issue_hold`` is asserted
+       and no refill is written
+   * - install
+     - the install register is full, and the issue register is empty or
+       ``hold_known`` is set
+   * - bank read
+     - the issue register is valid and ``hold_known`` is clear
+   * - valid of cycle 5
+     - the issue register is valid and ``issue_hold`` is clear
+
+A pair therefore reads its bank in its first held cycle as well, and the
+row is discarded, because the valid of cycle 5 still follows ``issue_hold``.
+The core reset clears ``hold_known``. ``INVALIDATE`` and the flush end no
+hold, because both act only while the issue register is empty.
+
 Ordering rules
 --------------
 
@@ -390,14 +423,15 @@ are those of the hit pipeline.
 
 4. **Install.** Fill beats (IDs 0 to 7) go into the AXI master's fill
    register and from there into the install register of the feature cache
-   once that is empty. The install writes only the four banks, in any cycle
-   in which no pair reads its bank (the issue register empty or held), and
-   the pick stops while the install register is full. The issue skid still
-   drains, so the pairs in the issue register and in the skid can each take
-   one bank cycle first. A beat is therefore installed within three cycles
-   of its arrival, and it waits on nothing else. ``m_axi_rready`` is low
-   only while the fill register holds a beat, so no deadlock can form
-   through the R channel.
+   once that is empty. The install writes only the four banks. It is granted
+   from registered state, in a cycle that starts with the issue register
+   empty or with ``hold_known`` set (see Bank port), and the pick stops while
+   the install register is full. The issue skid still drains, so the pairs
+   in the issue register and in the skid can each take one bank cycle first,
+   for a hit or for the first cycle of a hold. A beat is therefore installed
+   within three cycles of its arrival (two at four columns), and it waits on
+   nothing else. ``m_axi_rready`` is low only while the fill register holds
+   a beat, so no deadlock can form through the R channel.
 
 5. **Wake-up.** In the cycle after the install the valid flop is set, the
    MSHR is freed and every entry waiting on it is made ready. Two bypasses
@@ -531,14 +565,14 @@ expect, and that the layer can always complete.
      - time (4 threads)
      - result
    * - ``pipeline.m`` as built
-     - 1,137,313
+     - 1,136,929
      - 20 s
      - no error, liveness holds
    * - ``messages.m`` as built
      - 3,739,231
      - about 110 s
      - no error, liveness holds
-   * - 19 variants, one rule or check each
+   * - 20 variants, one rule or check each
      -
      - under 2 s each, about 20 s for the hang
      - each fails with its counterexample
@@ -575,6 +609,10 @@ RTL needs, and the models keep a variant without it that must still fail.
      - 4
      - ``FILL_RULE 2``
      - a hang with ``m_axi_rready`` low
+   * - The registered hold is cleared by a refill write in its cycle.
+     - 4
+     - ``HOLD_RULE 0``
+     - a pair leaves cycle 4 without its bank read
    * - Cycle 1 reads the valid bit of an install finishing in that cycle.
      - 5
      - ``VALID_BYPASS 0``
@@ -615,8 +653,8 @@ weights and the ingress waits, the ingress skid buffer, the R input register
 and the four rows of a line, and can return a fill beat sooner than the RTL,
 which only adds orders. Neither has the AR and AW handshakes, more than one output
 index, resets, AXI errors, the configuration ring or the four-column mode.
-With four pairs the pipeline model also passes, with 29,980,465 states in
-735 s, which is past the five-minute limit, so ``make model`` runs three. At
+With four pairs the pipeline model also passes, with 29,974,673 states in
+658 s, which is past the five-minute limit, so ``make model`` runs three. At
 three pairs three states are not reached: the fill and install registers
 full together, an install that would wait past its third cycle without the
 pick stop, and the issue skid draining while a beat waits to install, which

@@ -23,6 +23,7 @@ const
   VICTIM_RULE: 1;    -- 0 victim read at once, 1 after the pairs ahead have written
   RAW_GUARD: 1;      -- 0 refill ignores write-backs in flight, 1 refill waits for their B responses
   OUT_BYPASS: 1;     -- 0 no bypass, 1 one bypass stage
+  HOLD_RULE: 1;      -- 0 the registered hold ignores a refill written in its cycle
 
   REFILL_ID: MSHRS;
 
@@ -124,9 +125,11 @@ var
   install_done: boolean;
   done_mshr: mshr_t;
 
-  -- Issue register, skid and the count of pairs picked and issued
+  -- Issue register, skid, hold known from the last cycle, and the count of
+  -- pairs picked and issued
   stage4: issue_r;
   skid: issue_r;
+  hold_known: boolean;
   picks: pair_count_t;
   issues: pair_count_t;
 
@@ -303,6 +306,7 @@ begin
 
   clear_issue(stage4);
   clear_issue(skid);
+  hold_known := false;
   picks := 0;
   issues := 0;
   for k: stage_t do
@@ -340,6 +344,9 @@ rule "clock"
 ==>
 var
   leave4: boolean;
+  held: boolean;
+  bank_read: boolean;
+  refill_written: boolean;
   miss_at_edge: miss_state_t;
   install_now: boolean;
   install_set: set_t;
@@ -377,13 +384,15 @@ var
 begin
   -- Decide the output tag stage from the state at the clock edge
   leave4 := stage4.valid & oc_valid & oc_row = pair_row[stage4.pair];
+  held := stage4.valid & !leave4;
   miss_at_edge := miss_state;
 
-  -- Write the banks from the install register unless a pair leaves cycle 4
+  -- Grant the install from registered state only, with the issue register
+  -- empty or its pair held in the last cycle and no refill written then
   install_now := false;
   if install_full then
     install_set := set_of(mshr_line[install_mshr]);
-    install_now := !leave4;
+    install_now := !stage4.valid | hold_known;
     if FILL_RULE = 2
        & ((stage4.valid & pair_set(stage4.pair) = install_set)
           | (skid.valid & pair_set(skid.pair) = install_set)) then
@@ -402,6 +411,11 @@ begin
   if install_done then
     done_set := set_of(mshr_line[done_mshr]);
   end;
+
+  -- Read the issue register's bank unless its hold is known, and check that a
+  -- pair leaving cycle 4 has read its bank
+  bank_read := stage4.valid & !hold_known & !install_now;
+  assert !leave4 | bank_read "pair leaves cycle 4 without its bank read";
 
   -- Pick the oldest ready entry unless the skid is full or a beat waits to install
   pick := false;
@@ -529,7 +543,9 @@ begin
   end;
 
   -- Output miss: victim read, refill read, refill write
+  refill_written := false;
   if miss_state = OM_VICTIM_DONE & refill_state = RF_FULL then
+    refill_written := true;
     assert refill_data = written[refill_row] "refill returned stale data";
     oc_valid := true;
     oc_row := refill_row;
@@ -571,6 +587,9 @@ begin
   pipe[7] := pipe[6];
   pipe[6] := pipe[5];
   clear_accumulate(pipe[5]);
+
+  -- Register the hold for the next cycle's bank port
+  hold_known := held & (HOLD_RULE = 0 | !refill_written);
 
   -- Leave the output tag stage and read the feature bank
   if leave4 then

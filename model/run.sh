@@ -96,6 +96,7 @@ check pipeline_admit_one "$here/pipeline.m" "window overflow|miss with no free M
 check pipeline_early_victim "$here/pipeline.m" "product written to a row that is not resident" VICTIM_RULE=0
 check pipeline_no_raw_guard "$here/pipeline.m" "refill returned stale data" RAW_GUARD=0
 check pipeline_no_bypass "$here/pipeline.m" "accumulate read a stale sum" OUT_BYPASS=0
+check pipeline_hold_past_refill "$here/pipeline.m" "pair leaves cycle 4 without its bank read" HOLD_RULE=0
 
 if [ $failed -ne 0 ]; then
   echo "model: FAIL"

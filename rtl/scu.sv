@@ -154,6 +154,7 @@ module scu #(
   logic        issue_valid;
   logic [23:0] issue_out_row;
   logic        issue_hold;
+  logic        hold_known;
 
   // Feature row, registered at the end of cycle 5
   logic        row_valid;
@@ -323,6 +324,7 @@ module scu #(
     .tag_write_tag      (tag_write_tag),
     .issue_valid        (issue_valid),
     .issue_hold         (issue_hold),
+    .hold_known         (hold_known),
     .issue_set          (issue_set),
     .issue_feature_bank (issue_feature_bank),
     .issue_weight_bank  (issue_weight_bank),
@@ -441,6 +443,7 @@ module scu #(
     .issue_valid       (issue_valid),
     .issue_out_row     (issue_out_row),
     .issue_hold        (issue_hold),
+    .hold_known        (hold_known),
     .sum_valid         (sum_valid),
     .sums              (sums),
     .wb_valid          (wb_valid),

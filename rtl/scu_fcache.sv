@@ -16,6 +16,7 @@ module scu_fcache (
 
   input  logic         issue_valid,
   input  logic         issue_hold,
+  input  logic         hold_known,
   input  logic [7:0]   issue_set,
   input  logic [1:0]   issue_feature_bank,
   input  logic         issue_weight_bank,
@@ -108,10 +109,12 @@ module scu_fcache (
     install_id <= fill_data_id;
   end
 
-  // Share the bank port between the picked pair and the install.
-  // issue_hold arrives late in the cycle, so it only steers the macro pins.
-  assign bank_read = issue_valid && !issue_hold;
-  assign install_write = install_pending && !bank_read;
+  // Share the bank port between the issue register and the install. The
+  // macro pins see only flops, because issue_hold settles too late for them.
+  // A pair in its first held cycle therefore reads its bank for nothing, and
+  // the install waits until the hold is known from the previous cycle.
+  assign install_write = install_pending && (!issue_valid || hold_known);
+  assign bank_read = issue_valid && !hold_known;
   assign bank_address = install_write ? install_set : issue_set;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -131,7 +134,7 @@ module scu_fcache (
       read_valid <= 1'b0;
       row_valid <= 1'b0;
     end else begin
-      read_valid <= bank_read;
+      read_valid <= issue_valid && !issue_hold;
       row_valid <= read_valid;
     end
   end

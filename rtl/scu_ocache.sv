@@ -11,6 +11,7 @@ module scu_ocache #(
   input  logic            issue_valid,
   input  logic [23:0]     issue_out_row,
   output logic            issue_hold,
+  output logic            hold_known,
 
   input  logic            sum_valid,
   input  logic [8*19-1:0] sums,
@@ -116,6 +117,16 @@ module scu_ocache #(
 
   assign issue_hold = issue_valid && !hit;
   assign issue_go = issue_valid && hit;
+
+  // Register a hold that lasts into the next cycle. Only the refill write
+  // turns a miss into a hit, so the pair leaves in the cycle after it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_known <= 1'b0;
+    end else begin
+      hold_known <= issue_hold && !install;
+    end
+  end
 
   // Track pairs to their write
   always_ff @(posedge clk) begin
