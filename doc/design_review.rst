@@ -5,10 +5,11 @@ The plan was reviewed against the requirements by reading, with nothing
 simulated or run, and every finding was fixed in the plan before the RTL was
 written. Each finding was shown with a concrete case. Rows R1 to R11 come from
 the review of the first plan, and rows S1 to S5 from a second review of the
-fixed plan. The specification states every rule in its fixed form, and the
-last column names the run or test that covers each finding. Where model
-checking or the RTL changed a fix, the fix column gives the rule as built.
-Testbench runs are named by their plusargs.
+fixed plan. Rows T1 to T5 come from a review of the issue skid change. The
+specification states every rule in its fixed form, and the last column names
+the run or test that covers each finding. Where model checking or the RTL
+changed a fix, the fix column gives the rule as built. Testbench runs are
+named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,95 @@ Testbench runs are named by their plusargs.
      - ``+test=core_reset`` and ``+test=core_reset +seed=2
        +ring_period_ns=4.017 +ring_phase_ns=3.61`` (``pair_ready`` low from
        the second edge), ``+test=both_resets +ring_phase_ns=0.61``
+   * - T1
+     - The hold answer (``issue_hold``) reaches about 230 endpoints in its
+       own cycle, not only the issue register and the skid's valid flop. An
+       install may take only a cycle in which the issue register is empty or
+       held, and a hit reads its bank and sets its dirty bit on the edge that
+       ends cycle 4, so the answer also drives the chip enable, write enable
+       and address of all four feature banks, the install register's valid
+       flop, the 128 dirty bit enables, the cycle 5 valid flop and the victim
+       capture. With a hit leaving in one cycle and a beat in the install
+       register in the next, the path runs from the issue register through
+       the 128:1 tag select and the 17-bit compare to the pins of the
+       farthest bank. From R9's figures that is about 650 to 770 ps, and up
+       to about 970 ps of the 972 ps if the output tags sit with the rest of
+       ``scu_ocache`` at the east edge. No budget line covers the path, and
+       the plan does not place the tags.
+     - medium
+     - FIX-PENDING
+     - COVER-PENDING
+   * - T2
+     - *SCU interface* gave a fill at most two cycles in the install
+       register, and the specification three. P1 is held with P2 in the skid,
+       and P1's refill is written in the cycle in which a fill beat enters
+       the install register. P1 reads its bank in the next cycle, P2 drains
+       from the skid and reads its bank in the cycle after, and the beat is
+       installed in the third cycle.
+     - low
+     - *SCU interface* now gives three cycles (two at four columns), counted
+       from the edge that loads the install register to the edge that writes
+       the banks.
+     - ``model/pipeline.m`` at four pairs, which reaches the skid draining
+       while a beat waits and is not part of the three-pair run of
+       ``make model``, and ``+test=skid``
+   * - T3
+     - The documents disagreed on what a fill costs at the pick. One rule
+       gave one pick cycle and another two, and a fill that waits behind the
+       skid draining stops the pick for three. Against a hit stream the beat
+       is loaded at the end of c0, the pair in the issue register reads its
+       bank in c1, the install takes c2 with the issue register empty, and
+       the pick, stopped while the install register is full, runs again only
+       in c3. Cycle 4 is empty in c2 and c3.
+     - low
+     - None to the RTL. The specification now states the cost as built. The
+       pick stops from the cycle after the beat is loaded up to and including
+       its install cycle, which is one cycle when no pair reads its bank first, two when
+       the pair in the issue register does, and three when the skid drains
+       as well. In the three-cycle case the full skid had stopped the first
+       of them anyway, so a hit stream loses at most two cycles at cycle 4.
+     - Not measured by any run. ``model/pipeline.m`` checks the install
+       bound that sets the cost, and ``+test=skid`` reaches the three-cycle
+       case.
+   * - T4
+     - The rate of one pair a cycle was conditioned only on resident feature
+       lines. The output cache is empty after every ``START``, so the first
+       pair to each output row misses, and misses are taken one at a time.
+       10,000 hit pairs over 128 output rows then run at about 0.63 pairs a
+       cycle at ``L = 40``. The specification also said that the skid is
+       never used on a hit-only list.
+     - low
+     - The sustained rate now names its conditions (the feature lines and
+       output rows resident, or the first touches left out of the
+       measurement window). The specification gives the cost of an output
+       miss with ``arready`` high, derived from the RTL and not measured. The
+       held pair leaves cycle 4 ``L + 6`` cycles after its miss (46 at
+       ``L = 40``), one cycle more than the count in the failing case,
+       because the refill passes a holding register in the AXI master.
+     - ``+test=workload``, with a memory read latency of 40. Offset 0
+       touches the 64 lines and 32 output rows, offsets 1 to 10 hold 100 hit
+       pairs each, and the run counts the pairs taken at the pair port from
+       the first pair of offset 2 to the last word of offset 10. It fails on
+       a fill or a refill inside that window, on a gap in ``pair_valid``
+       there, and on a rate below 1,000 pairs per 1,000 cycles
+       (``bench_hit_pairs_per_kcycle``).
+   * - T5
+     - Neither document named the issue register, the issue skid, the
+       pipeline valids or the fill, install and refill registers among what a
+       core reset clears. If ``rst_n`` fell with P1 held and P2 in the skid
+       and the skid's valid flop survived, P2 would enter the issue register
+       first after ``START``, read a bank whose line the reset invalidated and
+       add into a row of the new layer.
+     - low
+     - None to the RTL, where the synchronous core reset already clears
+       ``issue_valid``, ``skid_valid`` and every other valid flop of the
+       pipeline and of the fill, install and refill paths. The
+       specification's reset section now names them.
+     - ``+test=core_reset`` and ``+test=core_reset +seed=2
+       +ring_period_ns=4.017 +ring_phase_ns=3.61``. Each resets the core
+       twice in traffic, once with reads outstanding and a W beat owed and
+       once near the end of a layer, and then runs a layer on the same lines
+       and rows with a new ``FEATURE_BASE`` and no ``INVALIDATE``, checked
+       against the reference model. The run does not aim a reset at a held
+       pair with a pair in the skid and does not report whether one was
+       there.

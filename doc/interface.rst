@@ -449,9 +449,13 @@ Where requests meet
    * - a refill of a row whose write-back has no B response yet
      - the refill waits for that B response
    * - feature fill data against a hit stream
-     - the fill waits in the install register for at most 2 cycles;
-       ``rready`` is low only while the AXI master's one-beat fill register is
-       full, which is at least the cycle after each feature line beat
+     - The fill waits in the install register for at most three cycles (two
+       at four columns), counted from the edge that loads the register to the
+       edge that writes the banks, and no new pair is picked from the window
+       meanwhile. ``rready`` is low only while the AXI master's one-beat fill
+       register is full. That is the second cycle after each feature line
+       beat is taken, and longer while the beat waits for the install
+       register.
    * - weights for offset ``k + 2``
      - pairs of offset ``k + 2`` wait until every pair of offset ``k`` has
        left the multipliers and the bank holds the new weights

@@ -258,9 +258,10 @@ triangular age matrix that records which of every two entries is older. The
 pick forms the oldest ready entry as a one-hot vector from that matrix and
 reads its fields into the issue register through an AND-OR tree, and the
 entry is cleared on the same edge. The pick stops in every cycle in which the
-issue skid is full, or in which a fill beat waits for its bank cycle. At four
-columns it waits instead for the issue register to be empty, so a pair leaves
-cycle 4 at most every second cycle and the skid stays empty.
+issue skid is full, or in which the install register holds a fill beat, its
+install cycle included (rule 4). At four columns it waits instead for the
+issue register to be empty, so a pair leaves cycle 4 at most every second
+cycle and the skid stays empty.
 
 The pick loop has a budget of about 500 ps of the 972 ps left after
 uncertainty. The output tag compare (a 128:1 select of the tag, valid and
@@ -326,12 +327,12 @@ Because the pick waits for an empty skid, no cycle both drains the skid and
 picks, so pairs leave cycle 4 in the order in which they were picked, and
 none is lost or taken twice. When a held pair hits and leaves, the skid's
 pair follows in the next cycle and the pick resumes in that cycle, so the
-hit stream continues without a gap. On a hit-only pair list the skid is
-never used, so it adds no cycle to a hit. While a fill beat waits for its
-bank cycle the pick stops and the skid drains into the issue register (rule
-4 below). The fill request (rule 2) and the idle condition that lets the
-flush start (rule 9) both count the skid's pair, because it has not yet read
-its bank.
+hit stream continues without a gap. The skid is used only behind an output
+miss, so on a pair list whose output rows are resident it is never used and
+adds no cycle to a hit. While a fill beat waits for its bank cycle the pick
+stops and the skid drains into the issue register (rule 4 below). The fill
+request (rule 2) and the idle condition that lets the flush start (rule 9)
+both count the skid's pair, because it has not yet read its bank.
 
 Ordering rules
 --------------
@@ -395,17 +396,26 @@ are those of the hit pipeline.
    the pick stops while the install register is full. The issue skid still
    drains, so the pairs in the issue register and in the skid can each take
    one bank cycle first. A beat is therefore installed within three cycles
-   of its arrival, and it waits on nothing else. ``m_axi_rready`` is low
-   only while the fill register holds a beat, so no deadlock can form
-   through the R channel.
+   (two at four columns), counted from the edge that loads the install
+   register to the edge that writes the banks, and it waits on nothing else.
+   ``m_axi_rready`` is low only while the fill register holds a beat, so no
+   deadlock can form through the R channel.
+
+   The pick stops from the cycle after the beat is loaded up to and including
+   its install cycle. That is one cycle when no pair reads its bank in the
+   first of them (the issue register empty or held), two when the pair in the
+   issue register reads first, and three when the pair in the skid follows
+   it. In the three-cycle case the full skid stops the first of those cycles
+   anyway, so on a hit stream you see at most two empty cycles at cycle 4 for
+   each fill. At four columns the skid stays empty, and a fill delays the
+   next pick by at most one cycle.
 
 5. **Wake-up.** In the cycle after the install the valid flop is set, the
    MSHR is freed and every entry waiting on it is made ready. Two bypasses
    cover the lookups in flight. Cycle 1 reads the valid bit as set for a set
    whose install finishes in that cycle, and cycle 2 writes an entry as ready
    when its MSHR finishes in that cycle. An MSHR is never freed before its
-   install. Each fill costs one ingress cycle (the tag write) and one pick
-   cycle (the install).
+   install. Each fill also costs one ingress cycle (the tag write).
 
 6. **Output conflicts.** The dirty bit is set when a hit leaves cycle 4. A
    miss holds the pair at cycle 4 and runs the sequence in `Output miss`_.
@@ -463,6 +473,39 @@ Output miss
        written, the valid bit set and the dirty bit cleared.
    * - next cycle
      - The held pair hits and leaves cycle 4.
+
+With ``m_axi_arready`` high, no read-after-write wait and a free write-back
+stage, the held pair leaves cycle 4 ``L + 6`` cycles after its miss, 46 at
+``L = 40``. The count is derived from the registers on the refill path and
+has not been measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - refill request registered
+     - 1
+   * - request taken into the AXI master's holding register
+     - 1
+   * - AR register loaded
+     - 1
+   * - AR handshake to the beat
+     - ``L``
+   * - beat in the R input register
+     - 1
+   * - beat in the refill register, refill written
+     - 1
+   * - held pair hits and leaves cycle 4
+     - 1
+   * - total
+     - ``L + 6``
+
+Output misses are taken one at a time, because only the pair in the issue
+register is compared, and the skid neither adds nor saves a cycle. If every
+output row of a layer misses once, ``N`` hit pairs over ``R`` rows run at
+about ``N / (N + 46 R)`` pairs a cycle at ``L = 40``, so 10,000 pairs over
+128 rows give 0.63.
 
 Flush
 ~~~~~
@@ -536,11 +579,11 @@ expect, and that the layer can always complete.
      - no error, liveness holds
    * - ``messages.m`` as built
      - 3,739,231
-     - about 110 s
+     - about 120 s
      - no error, liveness holds
    * - 19 variants, one rule or check each
      -
-     - under 2 s each, about 20 s for the hang
+     - a few seconds each, about 25 s for the hang
      - each fails with its counterexample
 
 Each decision below replaced a rule as first planned or is a check that the
@@ -670,8 +713,13 @@ At four columns an offset of ``N`` pairs lasts ``2N`` cycles and the drain one
 cycle more, so about 27 pairs suffice at ``L = 40``.
 
 The figure of one pair a cycle applies to a hit-only pair list at ``L = 40``,
-with offsets of at least 53 pairs and every line that the list uses already
-in the feature cache.
+with offsets of at least 53 pairs, every line that the list uses already in
+the feature cache and every output row that it uses already in the output
+cache. The output cache is empty after every ``START``, so the first pair to
+each output row of a layer misses and costs ``L + 6`` cycles
+(see `Output miss`_). When you measure the rate, leave those first touches
+out of the window, as the workload does by counting from the third offset of
+its layer.
 
 Layers
 ------
@@ -830,6 +878,41 @@ cleared on the first ``ring_clk`` edge in reset and acts again from the third
 edge after ``ring_rst_n`` rises. Every flop except those of the reset
 synchronizers has a synchronous reset or none, because ASAP7 scan flops have
 no asynchronous reset.
+
+The core synchronous reset clears every flop that marks a pair, a request or
+a beat as present, so no work of the abandoned job reaches the next
+``START``. A pair held at cycle 4 and a pair in the issue skid are dropped
+with the job. Data fields have no reset, and nothing reads them while their
+valid flop is clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - valid and state flops cleared by the core synchronous reset
+   * - ingress
+     - skid buffer occupancy, ``pair_ready`` flop, offset count
+   * - scheduler
+     - cycle 2 (``lookup_valid_q``), window entries and count, MSHRs, tag
+       write, issue register (``issue_valid``), issue skid (``skid_valid``)
+   * - feature cache
+     - valid bits, install register (``install_pending``, ``install_done``),
+       bank read and row valids (``read_valid``, ``row_valid``)
+   * - MAC array
+     - valids of cycles 7 to 9 and of the column sums
+   * - output cache
+     - valid and dirty bits, valids of cycles 5 to 10 (``stage_valid``),
+       output miss (``miss_active``, ``victim_dirty``), refill request and
+       register (``refill_valid``, ``refill_full``), write-back
+       (``wb_valid``), flush
+   * - weights
+     - loaded, closed and pending state of both banks, weight fetch
+   * - AXI master
+     - holding registers, AR register, refill hold (``refill_pending``,
+       ``refill_clear``), R input register, fill register
+       (``fill_data_valid``), write-back stage, AW and W valids, B count,
+       read-after-write guard
 
 The handshake outputs are treated by whether their partner shares the reset.
 The AXI valids are gated by the core asynchronous reset and fall at once,
