@@ -2,14 +2,14 @@ Design review
 =============
 
 The plan was reviewed against the requirements by reading, with nothing
-simulated or run, and every finding was fixed in the plan before the RTL was
-written. Each finding was shown with a concrete case. Rows R1 to R11 come from
-the review of the first plan, and rows S1 to S5 from a second review of the
-fixed plan. Rows T1 to T5 come from a review of the issue skid change. The
-specification states every rule in its fixed form, and the last column names
-the run or test that covers each finding. Where model checking or the RTL
-changed a fix, the fix column gives the rule as built. Testbench runs are
-named by their plusargs.
+simulated or run. Each finding was shown with a concrete case. Rows R1 to R11
+come from the review of the first plan, and rows S1 to S5 from a second review
+of the fixed plan, and all of them were fixed in the plan before the RTL was
+written. Rows T1 to T5 come from a review of the issue skid, a change made
+after the first placement. The specification states every rule in its fixed
+form, and the last column names the run or test that covers each finding.
+Where model checking or the RTL changed a fix, the fix column gives the rule
+as built. Testbench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
