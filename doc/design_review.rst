@@ -231,7 +231,9 @@ as built. Testbench runs are named by their plusargs.
        the banks.
      - ``model/pipeline.m`` at four pairs, which reaches the skid draining
        while a beat waits and is not part of the three-pair run of
-       ``make model``, and ``+test=skid``
+       ``make model``, and the skid sweep at the end of ``+test=conflict``
+       (36 cases, three of which install in the third cycle; a pair lost
+       only while an install waits fails it and no other run)
    * - T3
      - The documents disagreed on what a fill costs at the pick. One rule
        gave one pick cycle and another two, and a fill that waits behind the
@@ -248,8 +250,8 @@ as built. Testbench runs are named by their plusargs.
        as well. In the three-cycle case the full skid had stopped the first
        of them anyway, so a hit stream loses at most two cycles at cycle 4.
      - Not measured by any run. ``model/pipeline.m`` checks the install
-       bound that sets the cost, and ``+test=skid`` reaches the three-cycle
-       case.
+       bound that sets the cost, and the skid sweep of ``+test=conflict``
+       reaches the three-cycle case.
    * - T4
      - The rate of one pair a cycle was conditioned only on resident feature
        lines. The output cache is empty after every ``START``, so the first

@@ -48,6 +48,7 @@ module scu_axi_memory (
   int b_fixed = 0;
   int id_delay [16];
   int line_delay [logic [34:0]];
+  longint line_release [logic [34:0]];
   int r_error = 0;
   int b_error = 0;
   bit reorder = 0;
@@ -403,6 +404,11 @@ module scu_axi_memory (
     end
   endtask
 
+  // Hold a line's reads until the testbench names the cycle
+  function automatic bit released(input logic [34:0] index);
+    return !line_release.exists(index) || cycle >= line_release[index];
+  endfunction
+
   // Pick the next R beat: the oldest read of each ID may go, in any order across IDs
   function automatic int pick_read();
     int candidates [$];
@@ -416,7 +422,7 @@ module scu_axi_memory (
     foreach (read_tag[i]) begin
       if (busy_ids[read_id[i]] == 0) begin
         busy_ids[read_id[i]] = 1;
-        if (read_due[i] <= cycle) candidates.push_back(i);
+        if (read_due[i] <= cycle && released(read_addr[i][39:5])) candidates.push_back(i);
       end
     end
     if (candidates.size() == 0) return -1;

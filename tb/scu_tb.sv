@@ -1121,6 +1121,7 @@ module scu_tb;
     run_layer(1, 20000);
 
     test_model_cases();
+    skid_sweep();
   endtask
 
   // Directed cases from the counterexamples of the ordering models
@@ -1286,6 +1287,152 @@ module scu_tb;
     add_pair(16, 52, 0);
     end_offset();
     model_case("back-to-back pairs to one row", 1);
+  endtask
+
+  // Port events of the skid cases
+  bit     skid_watch = 0;
+  bit     skid_released = 0;
+  bit     skid_write_held = 0;
+  bit     skid_held [logic [34:0]];
+  int     skid_held_ars = 0;
+  longint skid_cycle = 0;
+  longint skid_resume = -1;
+  longint skid_last_take = -1;
+  int     skid_taken_after = 0;
+
+  always @(posedge clk) begin
+    skid_cycle++;
+    if (skid_watch) begin
+      if (m_axi_arvalid && m_axi_arready && skid_held.exists(m_axi_araddr[39:5])) skid_held_ars++;
+      if (skid_resume >= 0 && pair_valid && pair_ready) begin
+        skid_taken_after++;
+        skid_last_take = skid_cycle;
+      end
+      if (skid_released && skid_resume < 0) begin
+        if (skid_write_held ? (m_axi_wvalid && m_axi_wready) : (m_axi_rvalid && m_axi_rready && m_axi_rid == 4'd9)) begin
+          skid_resume = skid_cycle;
+        end
+      end
+    end
+  end
+
+  // Issue skid draining while a fill beat waits to install
+  task automatic skid_case(input bit hold_write, input int fill_delay, input int fills, input logic [39:0] feature,
+                           input logic [39:0] output_base);
+    int warm_lines [6] = '{16, 17, 18, 19, 20, 21};
+    int warm_rows [6] = '{40, 41, 42, 43, 44, 45};
+    int fresh_lines [2] = '{64, 65};
+    int held_reads;
+    int bound;
+    longint start;
+    longint release_cycle;
+    logic [34:0] refill_line;
+    string released;
+
+    released = "refill beat";
+    if (hold_write) released = "held W beat";
+    note($sformatf("skid case: held fills %0d, first fill beat %0d cycles after the %s", fills, fill_delay, released));
+
+    // Warm six lines and six output rows
+    for (int k = 0; k < 6; k++) add_pair(4 * warm_lines[k] + k % 4, warm_rows[k], 0);
+
+    // Hold the W beat of an earlier victim. The next victim then cannot enter the write-back stage, so the held
+    // pair's refill waits in its register and the W beat, not the refill beat, releases the pair.
+    if (hold_write) add_pair(4 * warm_lines[5] + 1, warm_rows[5] | 128, 80);
+
+    // Miss the output cache on a resident line, pick a hit into the skid behind it, then miss the feature cache
+    add_pair(4 * warm_lines[0], warm_rows[0] | 128, hold_write ? 30 : 80);
+    add_pair(4 * warm_lines[1] + 1, warm_rows[1], 0);
+    for (int f = 0; f < fills; f++) add_pair(4 * fresh_lines[f] + 2, warm_rows[2 + f], 0);
+
+    // Add a miss in the skid pair's set, whose fill must wait until the skid pair has read its bank
+    add_pair(4 * (warm_lines[1] + 256) + 1, warm_rows[4], 0);
+
+    // Fill the window with hits behind them
+    for (int p = 0; p < 60; p++) add_pair(4 * warm_lines[2 + p % 4] + p % 4, warm_rows[1 + (3 * p) % 4], 0);
+    end_offset();
+
+    // Hold the fills, and the refill or the W beat, until the window is full
+    skid_held.delete();
+    refill_line = output_base[39:5] + 35'(warm_rows[0] | 128);
+    if (!hold_write) skid_held[refill_line] = 1;
+    for (int f = 0; f < fills; f++) skid_held[feature[39:5] + 35'(fresh_lines[f])] = 1;
+    foreach (skid_held[line]) u_memory.line_release[line] = 64'h7FFF_FFFF_FFFF_FFFF;
+    held_reads = skid_held.size();
+    u_memory.hold_w = hold_write;
+    skid_write_held = hold_write;
+    skid_held_ars = 0;
+    skid_resume = -1;
+    skid_last_take = -1;
+    skid_taken_after = 0;
+    skid_released = 0;
+    skid_watch = 1;
+    start_layer(1);
+    start = cycle;
+    while (skid_held_ars < held_reads && cycle - start < 2000) @(posedge clk);
+    if (skid_held_ars < held_reads) fail($sformatf("bench: %0d of %0d held reads requested", skid_held_ars, held_reads));
+    repeat (40) @(posedge clk);
+    if (u_memory.reads_outstanding != held_reads) begin
+      fail($sformatf("bench: %0d reads outstanding at the release", u_memory.reads_outstanding));
+    end
+
+    // Release the fills and the refill or the W beat, the later by the delay
+    #(0.2);
+    release_cycle = u_memory.cycle + 2;
+    for (int f = 0; f < fills; f++) begin
+      u_memory.line_release[feature[39:5] + 35'(fresh_lines[f])] = release_cycle + (fill_delay > 0 ? fill_delay : 0) + f;
+    end
+    if (!hold_write) u_memory.line_release[refill_line] = release_cycle + (fill_delay < 0 ? -fill_delay : 0);
+    skid_released = 1;
+    if (hold_write) begin
+      while (u_memory.cycle < release_cycle + (fill_delay < 0 ? -fill_delay : 0)) begin
+        @(posedge clk);
+        #(0.2);
+      end
+      u_memory.hold_w = 0;
+    end
+    wait_done(20000);
+    skid_watch = 0;
+    u_memory.line_release.delete();
+
+    // Check the rate once the held pair can go. Allow eight cycles for the refill write, the skid drain and the
+    // window's admission, and for each fill its tag write and three pick cycles, after which a pair is taken
+    // every cycle.
+    bound = 8 + 4 * (fills + 1);
+    if (skid_resume < 0) begin
+      fail("bench: the held pair was never released");
+    end else if (skid_taken_after == 0) begin
+      fail("bench: the hit stream was taken before the held pair was released");
+    end else begin
+      note($sformatf("%0d pairs taken in %0d cycles after the release", skid_taken_after, skid_last_take - skid_resume));
+      if (skid_last_take - skid_resume > skid_taken_after + bound) begin
+        fail($sformatf("%0d pairs taken %0d cycles after the release, more than %0d", skid_taken_after,
+                       skid_last_take - skid_resume, skid_taken_after + bound));
+      end
+    end
+  endtask
+
+  // Sweep the fill beat across the cycles around the release of the held pair
+  task automatic skid_sweep();
+    logic [39:0] feature;
+    logic [39:0] output_base;
+    feature = random_base(8'h16, 6'h1F);
+    output_base = random_base(8'h36, 6'h1F);
+    set_bases(feature, random_base(8'h26, 6'h3F), output_base, 1, 0);
+    u_memory.read_latency = 3;
+    u_memory.read_jitter = 0;
+    u_memory.b_fixed = 0;
+    u_memory.b_delay = 0;
+    for (int hold_write = 0; hold_write < 2; hold_write++) begin
+      for (int fills = 1; fills <= 2; fills++) begin
+        for (int delay = -4; delay <= 4; delay++) skid_case(hold_write, delay, fills, feature, output_base);
+      end
+    end
+  endtask
+
+  task automatic test_skid();
+    initial_reset();
+    skid_sweep();
   endtask
 
   task automatic test_offsets();
@@ -2001,7 +2148,7 @@ module scu_tb;
     wait (started);
     case (test_name)
       "workload", "mixed", "conflict", "offsets", "layers", "axi_error", "core_reset", "ring_reset", "both_resets",
-      "ring": begin
+      "ring", "skid": begin
       end
       default: begin
         fail({"unknown test ", test_name});
@@ -2086,6 +2233,14 @@ module scu_tb;
     wait (started);
     if (test_name == "ring") begin
       test_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "skid") begin
+      test_skid();
       finish_run();
     end
   end
