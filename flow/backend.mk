@@ -70,3 +70,13 @@ measure: $(BUILD)/final.odb $(BUILD)/5_place.odb
 	BUILD_DIR=$(BUILD)/tests/measure bash tests/measure/run.sh $(BUILD)/final.odb $(BUILD)/5_place.odb
 
 backend-checks: four-state scan-shift measure
+
+# Sign-off: the whole flow to GDS, the signoff command, then the own checks. RECORD=1 also writes
+# runs/signoff.csv.
+SIGNOFF_OUT := build/signoff/scu
+.PHONY: signoff
+signoff: $(BUILD)/final.gds $(BUILD)/final.v
+	@status=0; \
+	signoff run signoff/scu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) backend-checks || status=1; \
+	exit $$status

@@ -22,8 +22,8 @@ puts "global_route: routed without overflow"
 estimate_parasitics -global_routing
 report_stage 8_grt_before_repair
 
-# Repair on the routed parasitics, rerouting the nets that change
-global_route -start_incremental
+# Repair on the routed parasitics. The incremental router lost count of an edge's usage during
+# this repair (GRT-0229, usage 65535), so the design is routed again in full afterwards.
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
@@ -31,14 +31,17 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ps
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/8_grt_congestion_repair.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/8_grt_congestion_repair.rpt -verbose
 puts "global_route: repairs rerouted without overflow"
 check_placement -verbose
 
 # Fill every row before detailed routing. The decap cells carry M1 shapes, so the router must see them.
+# Each flavor has its own fill, because a gap must be filled with its neighbours' implant.
 set fill_cells {}
-foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${pattern}_ASAP7_75t_R
+foreach flavor {R L SL} {
+  foreach pattern {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${pattern}_ASAP7_75t_$flavor
+  }
 }
 filler_placement $fill_cells
 check_placement -verbose
