@@ -70,6 +70,7 @@ set report_modules {scu_pair_in scu_sched scu_fcache scu_weights scu_axi
 set keep_modules {scu_mac_column}
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set synth_delay_target_ps 900
+set synth_ocache_delay_target_ps 550
 set synth_input_load_ff 3.9
 
 # Floorplan

@@ -57,7 +57,12 @@ set lib_args {}
 foreach lib $slow_libs {
   lappend lib_args -liberty $lib
 }
-abc -D $synth_delay_target_ps -constr $build_dir/abc.constr {*}$lib_args {*}$dont_use_args -dont_use SDF* -dont_use ICG*
+set abc_args [list -constr $build_dir/abc.constr {*}$lib_args {*}$dont_use_args -dont_use SDF* -dont_use ICG*]
+abc -D $synth_delay_target_ps {*}$abc_args * "scu_ocache\$*" %d
+
+# Map the output cache for a shorter delay. Its accumulate starts at the row macros' read data,
+# about 240 ps into the cycle, and against the block-wide target ABC built its adders as carry chains.
+abc -D $synth_ocache_delay_target_ps {*}$abc_args "scu_ocache\$*"
 opt_clean -purge
 
 # Count cells by unit before flattening
