@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at the planned utilization and aspect ratio, on the row and site grid
+# Take the core outline fixed at RTL freeze, and check it against the netlist
 foreach lib [$db getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {
     set site [$lib findSite $site_name]
@@ -70,9 +70,16 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+if {abs(fmod($core_width / $site_width + 0.5, 1.0) - 0.5) > 1e-6 || abs(fmod($core_height / $row_height + 0.5, 1.0) - 0.5) > 1e-6} {
+  utl::error FLW 12 "the frozen core $core_width x $core_height um is off the site grid"
+}
+set planned_area [expr {($cell_area + $macro_area) / $core_utilization}]
+if {abs($core_width * $core_height / $planned_area - 1.0) > 0.02} {
+  utl::warn FLW 13 [format "the netlist would size the core at %.0f um2, the frozen core has %.0f um2" \
+    $planned_area [expr {$core_width * $core_height}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_x0 $core_margin

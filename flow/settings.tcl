@@ -76,6 +76,11 @@ set synth_input_load_ff 3.9
 # Floorplan
 set core_utilization 0.54
 set core_aspect 1.5
+
+# Outline fixed at RTL freeze: the frozen netlist's 8,634 um2 of cells with scan flops and 4,284 um2
+# of macros at 54% and 3:2, on the site and row grid
+set frozen_core_width 189.432
+set frozen_core_height 126.360
 set core_margin 1.08
 
 # Scan: the reset synchronizers keep their plain flops
