@@ -120,15 +120,17 @@ as built. Testbench runs are named by their plusargs.
      - The output tag compare is a stage of its own after the pick, and the
        pick loop has its own budget of about 500 ps. A miss holds the pair
        there, and the next pair picked waits behind it in a one-entry issue
-       skid. The pick needs only an empty skid, so the hold answer enables
-       just the issue register and the skid's valid flop and no longer
-       reaches the pick, the window or the age matrix. Through the pick it
+       skid. The pick needs only an empty skid, so the hold answer no longer
+       reaches the pick, the window or the age matrix (what it still
+       reaches is in T1). Through the pick it
        had been the worst path placed (-39.7 ps, run R2) and after the clock
        tree.
      - ``model/pipeline.m`` (``SKID_CHECK 0`` fails), ``+test=conflict`` and
        ``+test=layers`` (pairs picked into the skid behind held pairs),
        ``+test=workload`` (one pair a cycle), ``tests/hit_latency`` (11
-       cycles). Placed timing has not been run with the skid.
+       cycles). Placed with the skid (run R7) the path through the pick is
+       gone, and the worst path ran from the tags to the feature bank pins
+       (T1).
    * - R10
      - With two weight banks, an offset of 64 pairs at a read latency of 100
        cycles leaves the unit at 0.57 pairs a cycle.
@@ -216,8 +218,23 @@ as built. Testbench runs are named by their plusargs.
        ``scu_ocache`` at the east edge. No budget line covers the path, and
        the plan does not place the tags.
      - medium
-     - FIX-PENDING
-     - COVER-PENDING
+     - The feature bank pins (chip enable, write enable and
+       address) are driven from flops only. A flop, ``hold_known``, takes
+       ``issue_hold`` in every cycle without a refill write, because only the
+       refill write turns a held pair into a hit, and that pair leaves in the
+       next cycle. The install is granted when the issue register is empty or
+       ``hold_known`` is set, and the bank is read when the issue register is
+       valid and ``hold_known`` is clear. A pair in its first held cycle reads
+       its bank once and the row is discarded, because the cycle 5 valid
+       still follows ``issue_hold``. The install bound stays three cycles
+       (two at four columns). The hold answer still sets the dirty bits,
+       starts a miss and enables the issue register and the skid valid in its
+       own cycle. The output cache is also mapped for 550 ps in synthesis,
+       which shortens the tag select and the accumulate.
+     - ``model/pipeline.m`` (``HOLD_RULE 0``, a hold kept past the
+       refill write, fails), ``+test=conflict`` (install against a held pair,
+       and the skid sweep), every bench run (held first touches with fills in
+       flight). Placed timing in run R9 (``runs/``).
    * - T2
      - *SCU interface* gave a fill at most two cycles in the install
        register, and the specification three. P1 is held with P2 in the skid,

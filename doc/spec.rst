@@ -1123,7 +1123,7 @@ each functional path into a flop.
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze from the frozen netlist. The plan sizes it
+The outline is fixed at RTL freeze from the frozen netlist. The plan sized it
 from about 8,000 um2 of standard cells, scan flops included, and the macros:
 
 * feature banks: 4 x 16.72 x 42.0 = 2,809 um2
@@ -1131,10 +1131,12 @@ from about 8,000 um2 of standard cells, scan flops included, and the macros:
 * output macros: 4 x 8.36 x 33.6 = 1,124 um2
 * total macros: 4,284 um2
 
-At 54% utilization (cells and macros over the core) the core needs
-12,284 / 0.54 = 22,748 um2, which at 3:2 is 184.7 x 123.1 um. The core is
-therefore 185 x 123 um (22,755 um2, 54.0%). The standard cells fill 43% of
-the area that the macros leave.
+The frozen netlist has 8,634 um2 of standard cells with scan flops. At 54%
+utilization (cells and macros over the core) the core needs
+12,918 / 0.54 = 23,922 um2, which at 3:2 and on the site and row grid is a
+core of 189.432 x 126.360 um (23,937 um2, 54.0%) in a die of
+191.592 x 128.520 um. These numbers are fixed in ``flow/settings.tcl``. The
+standard cells fill 44% of the area that the macros leave.
 
 Macros
 ~~~~~~
@@ -1282,6 +1284,10 @@ The scan flop cost is that of ``SDFHx1_ASAP7_75t_R`` (0.365 um2) over
 
 Status
 ------
+
+The RTL is frozen at commit 013e54d. Any later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, which its commit
+message gives.
 
 The model results above come from the runs that *Models* records, and the
 hit latency of 11 cycles from the hit latency test. Every timing, area and
