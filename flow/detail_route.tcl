@@ -6,8 +6,8 @@ read_db $build_dir/8_grt.odb
 
 # Route on M2 to M7 along the global routes; M1 holds the cell pins and the rails
 set drc_report $build_dir/reports/9_route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
-  -droute_end_iter 64 -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
 # Count the router's violations
 set violations 0

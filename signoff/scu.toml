@@ -50,25 +50,25 @@ reason = "fixed by the interface: 256-bit INCR beats at 32-byte aligned addresse
 # edges, and a bump row over the middle of the block feeds each strap at its centre
 [power]
 sources.VDD = [
-  ["M9", 16.88, 1.5], ["M9", 16.88, 64.12], ["M9", 16.88, 126.75],
-  ["M9", 38.48, 1.5], ["M9", 38.48, 64.12], ["M9", 38.48, 126.75],
-  ["M9", 60.08, 1.5], ["M9", 60.08, 64.12], ["M9", 60.08, 126.75],
-  ["M9", 81.68, 1.5], ["M9", 81.68, 64.12], ["M9", 81.68, 126.75],
-  ["M9", 103.28, 1.5], ["M9", 103.28, 64.12], ["M9", 103.28, 126.75],
-  ["M9", 124.88, 1.5], ["M9", 124.88, 64.12], ["M9", 124.88, 126.75],
-  ["M9", 146.48, 1.5], ["M9", 146.48, 64.12], ["M9", 146.48, 126.75],
-  ["M9", 168.08, 1.5], ["M9", 168.08, 64.12], ["M9", 168.08, 126.75],
-  ["M9", 189.68, 1.5], ["M9", 189.68, 64.12], ["M9", 189.68, 126.75]]
+  ["M9", 16.88, 1.5], ["M9", 16.88, 64.26], ["M9", 16.88, 127.0],
+  ["M9", 38.48, 1.5], ["M9", 38.48, 64.26], ["M9", 38.48, 127.0],
+  ["M9", 60.08, 1.5], ["M9", 60.08, 64.26], ["M9", 60.08, 127.0],
+  ["M9", 81.68, 1.5], ["M9", 81.68, 64.26], ["M9", 81.68, 127.0],
+  ["M9", 103.28, 1.5], ["M9", 103.28, 64.26], ["M9", 103.28, 127.0],
+  ["M9", 124.88, 1.5], ["M9", 124.88, 64.26], ["M9", 124.88, 127.0],
+  ["M9", 146.48, 1.5], ["M9", 146.48, 64.26], ["M9", 146.48, 127.0],
+  ["M9", 168.08, 1.5], ["M9", 168.08, 64.26], ["M9", 168.08, 127.0],
+  ["M9", 189.68, 1.5], ["M9", 189.68, 64.26], ["M9", 189.68, 127.0]]
 sources.VSS = [
-  ["M9", 6.08, 1.5], ["M9", 6.08, 64.12], ["M9", 6.08, 126.75],
-  ["M9", 27.68, 1.5], ["M9", 27.68, 64.12], ["M9", 27.68, 126.75],
-  ["M9", 49.28, 1.5], ["M9", 49.28, 64.12], ["M9", 49.28, 126.75],
-  ["M9", 70.88, 1.5], ["M9", 70.88, 64.12], ["M9", 70.88, 126.75],
-  ["M9", 92.48, 1.5], ["M9", 92.48, 64.12], ["M9", 92.48, 126.75],
-  ["M9", 114.08, 1.5], ["M9", 114.08, 64.12], ["M9", 114.08, 126.75],
-  ["M9", 135.68, 1.5], ["M9", 135.68, 64.12], ["M9", 135.68, 126.75],
-  ["M9", 157.28, 1.5], ["M9", 157.28, 64.12], ["M9", 157.28, 126.75],
-  ["M9", 178.88, 1.5], ["M9", 178.88, 64.12], ["M9", 178.88, 126.75]]
+  ["M9", 6.08, 1.5], ["M9", 6.08, 64.26], ["M9", 6.08, 127.0],
+  ["M9", 27.68, 1.5], ["M9", 27.68, 64.26], ["M9", 27.68, 127.0],
+  ["M9", 49.28, 1.5], ["M9", 49.28, 64.26], ["M9", 49.28, 127.0],
+  ["M9", 70.88, 1.5], ["M9", 70.88, 64.26], ["M9", 70.88, 127.0],
+  ["M9", 92.48, 1.5], ["M9", 92.48, 64.26], ["M9", 92.48, 127.0],
+  ["M9", 114.08, 1.5], ["M9", 114.08, 64.26], ["M9", 114.08, 127.0],
+  ["M9", 135.68, 1.5], ["M9", 135.68, 64.26], ["M9", 135.68, 127.0],
+  ["M9", 157.28, 1.5], ["M9", 157.28, 64.26], ["M9", 157.28, 127.0],
+  ["M9", 178.88, 1.5], ["M9", 178.88, 64.26], ["M9", 178.88, 127.0]]
 
 # Drivers and loads at the ports, as the SDC of each mode sets them
 [[timing.port]]
