@@ -46,6 +46,45 @@ names = ["m_axi_awid", "m_axi_awlen", "m_axi_awsize", "m_axi_awburst", "m_axi_ws
   "m_axi_arlen[1]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
 reason = "fixed by the interface: 256-bit INCR beats at 32-byte aligned addresses, at most two beats, write ID 0, full strobes"
 
+# Inputs that carry nothing: every write uses ID 0, and pair word bits 61:48 are reserved
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid", "pair_data[48]", "pair_data[49]", "pair_data[50]", "pair_data[51]", "pair_data[52]", "pair_data[53]", "pair_data[54]", "pair_data[55]", "pair_data[56]", "pair_data[57]", "pair_data[58]", "pair_data[59]", "pair_data[60]", "pair_data[61]"]
+reason = "the B response's ID is always 0 because every write uses AWID 0; pair word bits 61:48 are reserved and ignored"
+
+# Crossings between clk and ring_clk, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.ack", "u_ring_node.req"]
+reason = "request and acknowledge of the four-phase handshake between the ring node and the configuration registers, each into a scu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_addr", "u_ring_node.req_data", "u_ring_node.req_op"]
+reason = "request fields, held by the ring node from req rising until ack is seen, taken in clk once the synchronized req is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.resp_op", "u_cfg.resp_data"]
+reason = "response fields, held by the configuration registers while ack is high, taken in ring_clk once the synchronized ack is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.release_stage"]
+reason = "core reset, asserted at once and released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.release_stage"]
+reason = "ring reset, asserted at once and released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.release_stage[1]"]
+reason = "the core's reset state, taken into ring_clk by the ring node's scu_sync so that requests wait for the core"
+
 # Static IR drop: the SoC's M9 grid joins each of the block's M9 straps at the north and south
 # edges, and a bump row over the middle of the block feeds each strap at its centre
 [power]
