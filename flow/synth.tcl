@@ -82,7 +82,6 @@ opt_clean -purge
 # Tie constants and buffer feed-throughs
 hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
-splitnets -ports
 opt_clean -purge
 
 # Check and count
