@@ -5,8 +5,31 @@ source flow/report.tcl
 read_db $build_dir/9_route.odb
 set block [ord::get_db_block]
 
-# Connect the supplies of every cell added since the power grid
+# Connect the supplies of every cell added since the power grid. global_connect passes over
+# dont_touch cells, and the clock tree's cells are dont_touch, so the mark is lifted around it.
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies} {
+  utl::error FLW 41 "$open_supplies supply pins are on no net"
+}
+puts "finish: every supply pin connected, [llength $untouched] dont_touch cells"
 
 # Check that every row is full: the sites under cells must cover the rows
 set dbu [$block getDbUnitsPerMicron]
