@@ -209,6 +209,7 @@ module scu_tb;
   bit          layer_feature_cold = 0;
   bit          feature_cold = 1;
   bit          pair_ready_allowed = 0;
+  bit          pair_ready_defined = 0;
   logic [255:0] shadow [int];
   int          fill_count [int];
   int          refill_count [int];
@@ -370,7 +371,9 @@ module scu_tb;
       release_edges++;
     end
 
-    if (checks && pair_ready && !pair_ready_allowed) begin
+    // Judge pair_ready only once a reset has reached its second edge, because after a random
+    // power-up nothing defines it before then
+    if (checks && pair_ready_defined && pair_ready && !pair_ready_allowed) begin
       fail("pair_ready high while the SCU must not take a word");
     end
     if (pair_valid && pair_ready) begin
@@ -382,7 +385,10 @@ module scu_tb;
       if (rst_n) take_pair(pair_data);
     end
     if (window_open && !pair_valid) fail("bench: pair_valid dropped inside the throughput window");
-    if (!rst_n && reset_edges >= 2) pair_ready_allowed = 0;
+    if (!rst_n && reset_edges >= 2) begin
+      pair_ready_allowed = 0;
+      pair_ready_defined = 1;
+    end
   end
 
   always @(negedge rst_n) begin
