@@ -200,8 +200,12 @@ as built. Testbench runs are named by their plusargs.
        flop, so it falls on the same edge. Only the AXI and ring handshake
        outputs, whose partners share the reset, are forced low at once.
      - ``+test=core_reset`` and ``+test=core_reset +seed=2
-       +ring_period_ns=4.017 +ring_phase_ns=3.61`` (``pair_ready`` low from
-       the second edge), ``+test=both_resets +ring_phase_ns=0.61``
+       +ring_period_ns=4.017 +ring_phase_ns=3.61`` and ``+test=both_resets
+       +ring_phase_ns=0.61``. Each drops ``rst_n`` twice while
+       ``pair_ready`` is high, once in a gap and once with a word offered,
+       and checks that ``pair_ready`` is low from the second edge and that
+       no word is taken from the third. A ``pair_ready`` that ignores the
+       reset fails all three runs.
    * - T1
      - The hold answer (``issue_hold``) reaches about 230 endpoints in its
        own cycle, not only the issue register and the skid's valid flop. An

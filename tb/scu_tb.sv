@@ -224,6 +224,7 @@ module scu_tb;
   int          pair_gap = 0;
   bit          pair_taken = 0;
   longint      pairs_taken_total = 0;
+  int          abandoned_words = 0;
 
   // Throughput window
   int          window_first_offset = -1;
@@ -382,24 +383,36 @@ module scu_tb;
         void'(pair_queue.pop_front());
         void'(pair_wait.pop_front());
       end
-      if (rst_n) take_pair(pair_data);
+      if (rst_n) begin
+        take_pair(pair_data);
+      end else if (reset_edges <= 2) begin
+        abandoned_words++;
+      end else if (checks) begin
+        fail($sformatf("pair word %h taken on clk edge %0d after rst_n fell", pair_data, reset_edges));
+      end
     end
     if (window_open && !pair_valid) fail("bench: pair_valid dropped inside the throughput window");
     if (!rst_n && reset_edges >= 2) begin
       pair_ready_allowed = 0;
       pair_ready_defined = 1;
     end
+
+    // Withdraw the abandoned list only after the third edge, so that a port still open there takes a word
+    if (!rst_n && reset_edges == 3) begin
+      pair_queue.delete();
+      pair_wait.delete();
+    end
   end
 
   always @(negedge rst_n) begin
     reset_edges = 0;
+    abandoned_words = 0;
     abandon_job();
   end
 
-  // The job is lost on a core reset, and software restarts the pair list
+  // The job is lost on a core reset. The kernel-map unit keeps offering its words until software
+  // restarts the list, and a word taken on the first or second edge belongs to the abandoned job.
   function automatic void abandon_job();
-    pair_queue.delete();
-    pair_wait.delete();
     layer_active = 0;
     layer_final_taken = 0;
     window_open = 0;
@@ -1854,6 +1867,64 @@ module scu_tb;
     end
   endtask
 
+  // Core reset while pair_ready is high, with a word offered or a gap in the stream, then a layer after it
+  task automatic core_reset_at_open_port(input bit word_offered, input bit with_ring_reset, input int lines [$],
+                                         input int rows [$], input logic [7:0] top);
+    longint start;
+    realtime fall_time;
+    int taken_before;
+    int closed_edge;
+
+    // Start a layer, with a pause of 400 cycles after its first words when none is to be offered
+    add_pool_pairs(lines, rows, 2, 50);
+    if (!word_offered) pair_wait[4 + random_below(20)] = 400;
+    taken_before = 4 + random_below(30);
+    set_bases(random_base(8'h10 + top, 6'h1F), random_base(8'h20 + top, 6'h3F), random_base(8'h30 + top, 6'h1F), 2, 0);
+    start_layer(1);
+
+    // Find a cycle with pair_ready high and the next word offered or held back for three more edges
+    start = cycle;
+    forever begin
+      @(negedge clk);
+      #(period_ns * 0.2);
+      if (pair_ready && layer_pairs >= (word_offered ? taken_before : 1)) begin
+        if (word_offered ? pair_valid : (!pair_valid && pair_queue.size() > 0 && pair_wait[0] >= 3)) break;
+      end
+      if (cycle - start > 20000) begin
+        fail("bench: pair_ready never high at the reset point");
+        break;
+      end
+    end
+
+    // Fall between edges and check that pair_ready waits for the second edge
+    note($sformatf("reset with pair_ready high and pair_valid %0b after %0d pairs", pair_valid, layer_pairs));
+    rst_n = 0;
+    if (with_ring_reset) ring_rst_n = 0;
+    fall_time = $realtime;
+    #(period_ns * 0.1);
+    if (!pair_ready) fail("pair_ready fell with rst_n, before the first clk edge");
+    closed_edge = 1;
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      if (pair_ready) closed_edge = edge_number + 1;
+    end
+    #(RESET_MIN_NS - ($realtime - fall_time));
+    rst_n = 1;
+    if (with_ring_reset) ring_rst_n = 1;
+    note($sformatf("pair_ready low from edge %0d, abandoned words taken on the first two edges: %0d", closed_edge,
+                   abandoned_words));
+
+    wait_core_ready();
+    if (with_ring_reset) wait_ring_ready();
+    check_all_registers();
+
+    // Layer on the same rows and lines without INVALIDATE, to show that no abandoned word is kept
+    add_pool_pairs(lines, rows, 1, 50);
+    set_bases(random_base(8'h10 + top, 6'h1F), random_base(8'h20 + top, 6'h3F), random_base(8'h40 + top, 6'h1F), 1, 0);
+    run_layer(0, 40000);
+  endtask
+
   task automatic test_core_reset();
     int rows [$];
     int lines [$];
@@ -1920,6 +1991,10 @@ module scu_tb;
     add_pool_pairs(lines, rows, 1, 60);
     set_bases(random_base(8'h17, 6'h1F), random_base(8'h2B, 6'h3F), random_base(8'h3B, 6'h1F), 1, 0);
     run_layer(0, 40000);
+
+    // Resets 4 and 5: pair_ready high, with a gap in the stream and with a word offered
+    core_reset_at_open_port(0, 0, lines, rows, 8'h0C);
+    core_reset_at_open_port(1, 0, lines, rows, 8'h0D);
   endtask
 
   // Ring reset in each cycle of a request to the core
@@ -1997,6 +2072,8 @@ module scu_tb;
 
   task automatic test_both_resets();
     int ticket;
+    int lines [$];
+    int rows [$];
     // Random state: no reset, a scan shift and random inputs
     rst_n = 1;
     ring_rst_n = 1;
@@ -2055,6 +2132,12 @@ module scu_tb;
     build_mixed_layer(2, 80, 40);
     set_bases(random_base(8'h1B, 6'h1F), random_base(8'h2B, 6'h3F), random_base(8'h3B, 6'h1F), 2, 0);
     run_layer(0, 40000);
+
+    // Both again with pair_ready high, with a gap in the stream and with a word offered
+    distinct_lines(30, lines);
+    distinct_rows(12, rows);
+    core_reset_at_open_port(0, 1, lines, rows, 8'h0C);
+    core_reset_at_open_port(1, 1, lines, rows, 8'h0D);
   endtask
 
   task automatic test_ring();
