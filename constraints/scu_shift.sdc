@@ -75,3 +75,13 @@ set_input_delay {*}$ring_outside -max 3000 [concat $ring_inputs $ring_scan_input
 set_input_delay {*}$ring_outside -min 0 [concat $ring_inputs $ring_scan_inputs]
 set_output_delay {*}$ring_outside -max 3000 [concat $ring_outputs $ring_scan_outputs]
 set_output_delay {*}$ring_outside -min 0 [concat $ring_outputs $ring_scan_outputs]
+
+# Crossings between clk and ring_clk
+# Both clocks come from the tester's one source here, but no chain crosses them, and every
+# functional path between them ends at a scu_sync first stage or on a field that the request and
+# acknowledge handshake holds. Each is bounded to one shift period without latency, as in
+# functional mode, and is not checked for hold.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -2,10 +2,10 @@ Runs
 ====
 
 Every run that decided something, with the commit of the scripts and RTL it
-used. Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with ideal
-clocks before the clock tree, placement parasitics, 5% derates on cells and
-nets, 10% on the macros and 28/8 ps uncertainty. No run has been routed, so
-overflow and DRC columns give what was measured or "not run".
+used. Timing is the flow's own report at SS (0.63 V, 100 C) for setup and FF
+for hold, with ideal clocks before the clock tree, placement or global-route
+parasitics, 5% derates on cells and nets, 10% on the macros and 28/8 ps
+uncertainty. Figures from the signoff command are marked as such.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +73,33 @@ overflow and DRC columns give what was measured or "not run".
      - not run
      - not run
      - 9,719 cells
+   * - `R7 <r7-skid-and-route.rst>`_
+     - a2fb495 to 7c73c2f
+     - global route, detailed route stopped
+     - -26.1
+     - -567
+     - -0.5
+     - 0
+     - 18,071 after the first pass
+     - 9,946 cells
+   * - `R8 <r8-output-cache-mapping.rst>`_
+     - 5572064 (side run)
+     - placed
+     - -10.9
+     - -52.7
+     - -13.8
+     - not run
+     - not run
+     - n/a
+   * - `R9 <r9-freeze-netlist.rst>`_
+     - 5c67b03
+     - global route, detailed route stopped
+     - -2.9
+     - -20.6
+     - +9.9
+     - 0
+     - not run
+     - 9,868 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group

@@ -134,6 +134,20 @@ name = ["rst_n", "ring_clk", "ring_rst_n", "scan_*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# Scan ports in functional mode, where scan_en is held low: the ring chain has half its
+# period outside, the core chains half of theirs
+[[timing.port]]
+name = ["scan_in[16]", "scan_out[16]"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # Scan shift at 100 MHz: the tester's budget is 30% of the period on every port
 [[timing.port]]
 name = ["*"]

@@ -38,8 +38,15 @@ def read_netlist(path):
             continue
         keyword = statement.split()[0]
         if keyword in ("input", "output", "inout"):
+            # Expand a bus port into its bits, so that bits and split ports read alike
+            bus = re.match(r"^(?:input|output|inout)\s*\[(\d+):(\d+)\]", statement)
             for name in re.sub(r"^(input|output|inout)\s*(\[[^\]]*\])?", "", statement).split(","):
-                ports[plain(name)] = keyword
+                if bus:
+                    high, low = sorted((int(bus.group(1)), int(bus.group(2))), reverse=True)
+                    for index in range(low, high + 1):
+                        ports[f"{plain(name)}[{index}]"] = keyword
+                else:
+                    ports[plain(name)] = keyword
         elif keyword == "wire":
             continue
         elif keyword == "assign":
@@ -67,6 +74,7 @@ def main():
 
     directions = read_directions(arguments.models)
     ports, instances, aliases = read_netlist(arguments.netlist)
+    split_ports = "\\scan_in[" in open(arguments.netlist).read()
     print(f"scan_shift: read {len(instances)} instances and {len(ports)} ports from {arguments.netlist}")
 
     # Merge nets joined by assign statements
@@ -200,10 +208,15 @@ def main():
         wrapper.write("module scan_shift_dut (\n  input logic clk, ring_clk, scan_en, scan_mode, rst_n, ring_rst_n,\n"
                       f"  input logic [{CHAINS - 1}:0] scan_in,\n  output logic [{CHAINS - 1}:0] scan_out\n);\n\n  scu netlist (\n")
         connections = []
+        buses = {}
         for name, direction in sorted(ports.items()):
-            bit = re.match(r"(scan_in|scan_out)\[(\d+)\]$", name)
-            if bit:
-                value = f"{bit.group(1)}[{bit.group(2)}]"
+            bit = re.match(r"(\w+)\[(\d+)\]$", name)
+            if bit and not split_ports:
+                buses.setdefault(bit.group(1), direction)
+                continue
+            scan_bit = re.match(r"(scan_in|scan_out)\[(\d+)\]$", name)
+            if scan_bit:
+                value = f"{scan_bit.group(1)}[{scan_bit.group(2)}]"
             elif name in driven:
                 value = driven[name]
             elif direction == "input":
@@ -211,6 +224,9 @@ def main():
             else:
                 value = ""
             connections.append(f"    .\\{name} ({value})")
+        for name, direction in sorted(buses.items()):
+            value = name if name in ("scan_in", "scan_out") else "'0" if direction == "input" else ""
+            connections.append(f"    .{name}({value})")
         wrapper.write(",\n".join(connections) + "\n  );\n\nendmodule\n")
 
     # Model each clock gate cell as a latch on the low phase and an AND

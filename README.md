@@ -8,47 +8,65 @@ fetched, multiplies each 8-channel INT8 row by the offset's 8x8 weights in an
 behind one 256-bit AXI4 master. It is hardened flat in ASAP7 at 1 GHz with
 nine SRAM macros and about 51,000 standard cells.
 
-![placed block](runs/scu_place.png)
+![routed block](runs/scu_final.png)
 
-The block is **not signed off**. It is placed (run R5); clock tree, routing,
-GDS and the full sign-off run are the next stage of work.
+The routed block of run R10: RVT cells blue, LVT orange, SLVT red, the nine
+macros grey, and the nine M7 channels kept for the SoC's buses hatched green.
+
+The block is **not signed off**. It is routed to GDS from the frozen RTL, and
+the whole `signoff run signoff/scu.toml` has run on it in both modes at the
+slow, typical and fast corners. What it fails is listed with its figure in
+`signoff/pending`; the open items below say what each needs.
+
+**RTL freeze.** The RTL is frozen at commit 013e54d. The outline, computed
+from the frozen netlist at 54% utilization and 3:2, is a core of
+189.432 x 126.360 um in a die of 191.592 x 128.520 um, fixed in
+`flow/settings.tcl`. Later RTL changes need a reason from a report, a review
+finding or a failing test.
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| hit-only pairs per 1,000 cycles | at least 1,000 | 1,000 | F1, 77009bd |
-| hit latency, pair taken to row written | at most 12 cycles | 11 | `tests/hit_latency`, 77009bd |
-| cells at first synthesis | about 50,000 (ceiling 100,000) | 51,483 with 9 macros | R2, 791d111 |
-| utilization at the outline | 54% | 54.0% (placed 56.6%) | R5, 8ec977d |
-| outline | 3:2 | core 189.16 x 126.09 um | R5, 8ec977d |
-| clk setup at SS, placed | WNS no worse than -50 ps | -39.7 ps | R5, 8ec977d |
-| ring_clk and shift setup at SS, placed | met | +1,454 ps, +6,456 ps | R5, 8ec977d |
-| hold at FF | met after the clock tree | -13.8 ps before the tree | R5, 8ec977d |
-| RTL coverage | 90% lines and branches | 100%, 99.4% | F1, 77009bd |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | F1, 77009bd |
-| static IR drop per rail | 3% | 1.9% (flow estimate, not signoff) | R1, scratch |
-| setup and hold after routing, both modes and corners | met | not run | |
-| DRC, LVS, antennas, power, IR in signoff | pass | not run | |
-| SLVT share after the Vt ECO | at most 32% | 6.2% placed, before closure | R5 |
-| RVT share after the Vt ECO | at least 30% | 73.5% placed, before closure | R5 |
+Figures are from run R10 (`runs/r10-first-signoff.rst`), the frozen netlist
+routed at commit 695563e with the finish stage of f091457, unless the last
+column says otherwise. "signoff" marks a figure of the signoff command.
 
-Figures come from the run records in `runs/`.
+| target | limit | measured | run |
+|---|---|---|---|
+| hit-only pairs per 1,000 cycles | at least 1,000 | 1,000 (signoff) | R10 |
+| hit latency, pair taken to row written | at most 12 cycles | 11 | `tests/hit_latency` |
+| cells at synthesis | about 50,000 (ceiling 100,000) | 51,757 (signoff) | R10 |
+| cells placed and routed | | 62,620, 9,868 um2 | R10 |
+| outline | 54%, 3:2 | core 189.432 x 126.360 um, 54.0% at the floorplan | R10 |
+| utilization placed | 52 to 60% | 55.9% placed, 59.6% routed with taps (signoff) | R10 |
+| clk setup, func, SS | met | +1.1 ps (signoff) | R10 |
+| clk hold, func, FF | met | +6.1 ps (signoff) | R10 |
+| setup and hold, shift | met | setup +6.32 ns; hold see `signoff/pending` | R10 |
+| port registers from the mean arrival | 5% of the period or 30 ps | within 31.6 ps (signoff, pass); 10.6 ps (`tests/measure`) | R10 |
+| clock insertion at SS | | 304 ps, skew 54 ps (signoff) | R10 |
+| clock slew at typical | at most 60 ps | 58 ps (signoff) | R10 |
+| power on the workload | | 82.5 mW (signoff; macros by their typical views) | R10 |
+| static IR drop per rail | 3% | see `signoff/pending` | R10 |
+| routing, DRC, LVS | clean | LVS passes; routing and DRC see `signoff/pending` | R10 |
+| gate-level bench, equivalence, crossings | pass | pass (signoff) | R10 |
+| RTL coverage | 90% lines and branches | 100%, 99.4% (signoff) | R10 |
+| mutants caught | 85% and 70% | 93.3%, 90% (signoff) | R10 |
+| scan chains | 16 on clk, 1 on ring_clk | 16 x 718/719 and 1 x 100 flops, every bit shifts (`tests/scan_shift`) | R10 |
+| SLVT share after the Vt ECO | at most 32% | 5.4% before the ECO (`tests/measure`) | R10 |
+| RVT share after the Vt ECO | at least 30% | 74.5% before the ECO (`tests/measure`) | R10 |
+
+The runs table and the record of each run are in `runs/`.
 
 ## Open
 
-- Setup at SS misses by 39.7 ps on the output tag loop: the 128:1 tag
-  select and compare of the output cache gates the scheduler's pick in the
-  same cycle (`runs/r2-first-placement.rst`). It meets the placement target
-  but leaves no room for the clock tree. An RTL change before RTL freeze is
-  needed.
-- Scan chains are swapped in on the placed database of record. The scripts
-  for stitching, clock tree, routing, finish and GDS (`flow/backend.mk`) are
-  written; stitching and the clock tree have run on a copy of the placed
-  database, routing has not produced a routed database yet, and the full
-  `signoff run` has not been run. After the tree the register arrivals spread
-  too far for the 30 ps port-register limit, and setup was -56.8 ps on the
-  same output tag loop.
+- The items in `signoff/pending`, each with its figure and cause: hold in
+  shift mode and the scan ports' budgets (both fixed in the SDC and the
+  configuration after the first run, see the pending list for what the
+  second run left), the slew of eight scan-output and chain nets, two M4
+  markers where stacked feature banks abut, DRC markers at the power stacks
+  under the M8 straps, IR drop at the output row macros, and the `rtl`
+  check's random runs.
+- The Vt recovery ECO has not been done; the Vt mix above is the closure
+  netlist's.
 - Four mutants survive; each is argued equivalent at the ports in
   `runs/f1-function-checks.rst`.
 - The block is one flat level, so flat timing across a hierarchy does not
@@ -82,8 +100,9 @@ Python 3 with pytest, and Rumur for `make model`.
 make place            # synthesis through detailed placement, build/scu/5_place.odb
 make check-floorplan  # floorplan and scan targets on the placed database
 make model            # Murphi models (not part of CI; about 4 minutes)
-make cts              # scan stitching and clock tree (in progress)
-make scan-shift four-state measure   # own checks on the later databases
+make gds              # scan, clock tree, routing, finish and build/scu/final.gds (about 2.5 hours on 8 threads)
+make scan-shift four-state measure   # own checks on the final database
+make signoff          # everything above, then signoff run signoff/scu.toml and the own checks; RECORD=1 writes runs/signoff.csv
 ```
 
 The test command, which CI runs through `.ci/run`:
