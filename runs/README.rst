@@ -100,6 +100,15 @@ uncertainty. Figures from the signoff command are marked as such.
      - 0
      - not run
      - 9,868 cells
+   * - `R10 <r10-first-signoff.rst>`_
+     - 695563e, finish at f091457
+     - GDS and a whole sign-off run
+     - +1.1 (signoff)
+     - 0
+     - +6.1 (signoff)
+     - 0
+     - 2 router markers, 112 DRC markers
+     - 9,868 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group
@@ -110,5 +119,6 @@ uncertainty. Figures from the signoff command are marked as such.
      - n/a
      - n/a
 
-``scu_place.png`` is the placed block of R5 (blue RVT, orange LVT, red SLVT,
-grey macros, green hatching the nine M7 channels kept for the SoC's buses).
+``scu_final.png`` is the routed block of R10 and ``scu_place.png`` the placed
+block of R5 (blue RVT, orange LVT, red SLVT, grey macros, green hatching the
+nine M7 channels kept for the SoC's buses).

@@ -4,10 +4,10 @@ scu,bench_hit_pairs_per_kcycle,1000
 scu,cell_area_um2,9868.33
 scu,core_area_um2,23936.6
 scu,die_area_um2,24623.4
-scu,excepted_endpoints,398
-scu,exceptions,14
-scu,hold_slack_ns,-0.085405
-scu,max_delays_ns,1
+scu,excepted_endpoints,786
+scu,exceptions,18
+scu,hold_slack_ns,0.006093
+scu,max_delays_ns,11
 scu,period_ns,1
 scu,power_mw,82.5253
 scu,setup_slack_ns,0.001119

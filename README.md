@@ -15,8 +15,9 @@ macros grey, and the nine M7 channels kept for the SoC's buses hatched green.
 
 The block is **not signed off**. It is routed to GDS from the frozen RTL, and
 the whole `signoff run signoff/scu.toml` has run on it in both modes at the
-slow, typical and fast corners. What it fails is listed with its figure in
-`signoff/pending`; the open items below say what each needs.
+slow, typical and fast corners, and gives `SIGNOFF FAIL` with 23 checks
+passed. What it fails is listed with its figure in `signoff/pending`; the
+open items below say what each needs.
 
 **RTL freeze.** The RTL is frozen at commit 013e54d. The outline, computed
 from the frozen netlist at 54% utilization and 3:2, is a core of
@@ -40,13 +41,13 @@ column says otherwise. "signoff" marks a figure of the signoff command.
 | utilization placed | 52 to 60% | 55.9% placed, 59.6% routed with taps (signoff) | R10 |
 | clk setup, func, SS | met | +1.1 ps (signoff) | R10 |
 | clk hold, func, FF | met | +6.1 ps (signoff) | R10 |
-| setup and hold, shift | met | setup +6.32 ns; hold see `signoff/pending` | R10 |
+| setup and hold, shift | met | setup +6.32 ns at SS, hold +6.1 ps at FF (signoff) | R10 |
 | port registers from the mean arrival | 5% of the period or 30 ps | within 31.6 ps (signoff, pass); 10.6 ps (`tests/measure`) | R10 |
 | clock insertion at SS | | 304 ps, skew 54 ps (signoff) | R10 |
 | clock slew at typical | at most 60 ps | 58 ps (signoff) | R10 |
 | power on the workload | | 82.5 mW (signoff; macros by their typical views) | R10 |
-| static IR drop per rail | 3% | see `signoff/pending` | R10 |
-| routing, DRC, LVS | clean | LVS passes; routing and DRC see `signoff/pending` | R10 |
+| static IR drop per rail | 3% | 3.00% VDD, 4.62% VSS (signoff; missed) | R10 |
+| routing, DRC, LVS | clean | LVS passes; 2 router markers and 112 DRC markers (signoff; missed) | R10 |
 | gate-level bench, equivalence, crossings | pass | pass (signoff) | R10 |
 | RTL coverage | 90% lines and branches | 100%, 99.4% (signoff) | R10 |
 | mutants caught | 85% and 70% | 93.3%, 90% (signoff) | R10 |
@@ -58,13 +59,15 @@ The runs table and the record of each run are in `runs/`.
 
 ## Open
 
-- The items in `signoff/pending`, each with its figure and cause: hold in
-  shift mode and the scan ports' budgets (both fixed in the SDC and the
-  configuration after the first run, see the pending list for what the
-  second run left), the slew of eight scan-output and chain nets, two M4
-  markers where stacked feature banks abut, DRC markers at the power stacks
-  under the M8 straps, IR drop at the output row macros, and the `rtl`
-  check's random runs.
+- The items in `signoff/pending`, each with its figure and cause: the slew
+  of eight nets at SS (the chain tails moved when the chains were reordered
+  after the tree), two M4 markers where stacked feature banks abut, DRC
+  markers at the power stacks under the M8 straps, IR drop at the output row
+  macros, and the `rtl` check's random runs. The next step is a scripted ECO
+  on the routed database for the slews, and a floorplan and grid change for
+  the rest.
+- `make signoff` has not yet been run from a clean checkout; R10 was built
+  stage by stage, with the finish stage run by hand (`runs/r10-first-signoff.rst`).
 - The Vt recovery ECO has not been done; the Vt mix above is the closure
   netlist's.
 - Four mutants survive; each is argued equivalent at the ports in
