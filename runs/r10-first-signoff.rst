@@ -58,8 +58,13 @@ First whole run (``SIGNOFF FAIL``, 20 checks passed):
 
 The shift SDC then took the functional mode's treatment of the crossings
 between clk and ring_clk, and the configuration the scan ports' functional
-budgets. The whole run was repeated; its result is in ``signoff/pending`` and
-the README.
+budgets. The whole run was repeated with ``--record`` (slack then passes in
+both modes, hold +6.1 ps at FF in shift too), and once more with the misses
+in ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN scu (not signed off): 24 passed; open: rtl, routing, ir, drc, electrical
 
 The own checks on this database: ``tests/scan_shift`` 17 chains of 11,591
 flops pass (and fail on a chain cut at one SI pin), ``tests/four_state``

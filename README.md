@@ -15,9 +15,9 @@ macros grey, and the nine M7 channels kept for the SoC's buses hatched green.
 
 The block is **not signed off**. It is routed to GDS from the frozen RTL, and
 the whole `signoff run signoff/scu.toml` has run on it in both modes at the
-slow, typical and fast corners, and gives `SIGNOFF FAIL` with 23 checks
-passed. What it fails is listed with its figure in `signoff/pending`; the
-open items below say what each needs.
+slow, typical and fast corners. With `signoff/pending` it gives
+`SIGNOFF OPEN`: 24 checks pass and five are open, each listed there with its
+figure. The open items below say what each needs.
 
 **RTL freeze.** The RTL is frozen at commit 013e54d. The outline, computed
 from the frozen netlist at 54% utilization and 3:2, is a core of
@@ -60,8 +60,9 @@ The runs table and the record of each run are in `runs/`.
 ## Open
 
 - The items in `signoff/pending`, each with its figure and cause: the slew
-  of eight nets at SS (the chain tails moved when the chains were reordered
-  after the tree), two M4 markers where stacked feature banks abut, DRC
+  of eight pins at SS (two of them on scan nets whose ends moved when the
+  chains were reordered after the tree), two M4 markers where stacked
+  feature banks abut, DRC
   markers at the power stacks under the M8 straps, IR drop at the output row
   macros, and the `rtl` check's random runs. The next step is a scripted ECO
   on the routed database for the slews, and a floorplan and grid change for
