@@ -1,20 +1,22 @@
 # Back end: scan stitching to GDS, and the project's own checks
 
-BACKEND_TCL := flow/report.tcl flow/netlist.tcl
+BACKEND_TCL := flow/report.tcl flow/netlist.tcl flow/route_setup.tcl
 SCAN_INPUTS := $(BUILD)/5_place.odb flow/scan_stitch.tcl $(BACKEND_TCL) $(OPEN) $(SDC)
 CTS_INPUTS := $(BUILD)/6_scan.odb flow/cts.tcl $(BACKEND_TCL) $(OPEN) $(SDC)
 GRT_INPUTS := $(BUILD)/7_cts.odb flow/global_route.tcl $(BACKEND_TCL) $(OPEN) $(SDC)
 ROUTE_INPUTS := $(BUILD)/8_grt.odb flow/detail_route.tcl $(BACKEND_TCL) $(OPEN)
-FINISH_INPUTS := $(BUILD)/9_route.odb flow/finish.tcl $(BACKEND_TCL) $(OPEN) $(SDC)
+ECO_INPUTS := $(BUILD)/9_route.odb flow/eco.tcl $(BACKEND_TCL) $(OPEN) $(SDC)
+FINISH_INPUTS := $(BUILD)/9_eco.odb flow/finish.tcl $(BACKEND_TCL) $(OPEN) $(SDC)
 GDS_INPUTS := $(BUILD)/final.def flow/gds.py
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: scan cts global-route route finish gds scan-shift four-state measure backend-checks
+.PHONY: scan cts global-route route eco finish gds scan-shift four-state measure backend-checks
 
 scan: $(BUILD)/6_scan.odb
 cts: $(BUILD)/7_cts.odb
 global-route: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
+eco: $(BUILD)/9_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -30,7 +32,10 @@ $(BUILD)/grt.inputs: $(BUILD)/7_cts.odb FORCE
 $(BUILD)/route.inputs: $(BUILD)/8_grt.odb FORCE
 	$(call record_inputs,$(ROUTE_INPUTS))
 
-$(BUILD)/finish.inputs: $(BUILD)/9_route.odb FORCE
+$(BUILD)/eco.inputs: $(BUILD)/9_route.odb FORCE
+	$(call record_inputs,$(ECO_INPUTS))
+
+$(BUILD)/finish.inputs: $(BUILD)/9_eco.odb FORCE
 	$(call record_inputs,$(FINISH_INPUTS))
 
 $(BUILD)/gds.inputs: $(BUILD)/final.def FORCE
@@ -48,6 +53,9 @@ $(BUILD)/8_grt.odb: $(BUILD)/grt.inputs
 $(BUILD)/9_route.odb: $(BUILD)/route.inputs
 	$(call run_openroad,flow/detail_route.tcl,$@,9_route)
 
+$(BUILD)/9_eco.odb: $(BUILD)/eco.inputs
+	$(call run_openroad,flow/eco.tcl,$@,9_eco)
+
 $(BUILD)/final.odb: $(BUILD)/finish.inputs
 	$(call run_openroad,flow/finish.tcl,$@,final)
 
@@ -63,13 +71,17 @@ $(BUILD)/final.gds: $(BUILD)/gds.inputs
 scan-shift: $(BUILD)/final.v
 	BUILD_DIR=$(BUILD)/tests/scan_shift bash tests/scan_shift/run.sh $(BUILD)/final.v
 
+.PHONY: lockstep
+lockstep: $(BUILD)/final.v
+	BUILD_DIR=$(BUILD)/tests/lockstep bash tests/lockstep/run.sh $(BUILD)/final.v
+
 four-state:
 	BUILD_DIR=$(BUILD)/tests/four_state bash tests/four_state/run.sh
 
 measure: $(BUILD)/final.odb $(BUILD)/5_place.odb
 	BUILD_DIR=$(BUILD)/tests/measure bash tests/measure/run.sh $(BUILD)/final.odb $(BUILD)/5_place.odb
 
-backend-checks: four-state scan-shift measure
+backend-checks: four-state scan-shift lockstep measure
 
 # Sign-off: the whole flow to GDS, the signoff command, then the own checks. RECORD=1 also writes
 # runs/signoff.csv.

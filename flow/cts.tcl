@@ -276,6 +276,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: scan chains reordered by leaf net, $relinked flops, $boundaries links between leaf nets"
 
+# Connect the supplies of the tree's cells before they are marked, since global_connect passes
+# over dont_touch cells
+global_connect
+
 # Keep the repair off the tree, so that its buffers keep their size and its balance holds
 set tree_cells {}
 foreach port {clk ring_clk} {
@@ -291,6 +295,10 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 estimate_parasitics -placement
 report_stage 7_cts_built
+
+# The reordered chains have new scan nets, some of them long (two were over the slew limit at SS
+# in run R10): repair slew and capacitance with the global-route margins
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 
 # Repair setup with scan shift held off, because shift runs at 100 MHz and sign-off holds scan_en
 # in every mode. Hold is repaired with scan_en free, so that the shift paths get their buffers.

@@ -2,11 +2,12 @@
 
 source flow/open.tcl
 source flow/report.tcl
+source flow/route_setup.tcl
 read_db $build_dir/8_grt.odb
 
 # Route on M2 to M7 along the global routes; M1 holds the cell pins and the rails
 set drc_report $build_dir/reports/9_route_drc.rpt
-set_routing_layers -signal M2-M7 -clock M4-M7
+route_setup
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
 # Count the router's violations

@@ -2,7 +2,7 @@
 
 source flow/open.tcl
 source flow/report.tcl
-read_db $build_dir/9_route.odb
+read_db $build_dir/9_eco.odb
 set block [ord::get_db_block]
 
 # Connect the supplies of every cell added since the power grid. global_connect passes over

@@ -137,13 +137,14 @@ set row_height_macro [expr {double([$row_master getHeight]) / $dbu}]
 set stack_top [expr {$core_y1 - $north_band}]
 put_macro [lindex $tag_macros 0] $core_x0 [expr {$stack_top - $tag_height}] MY
 
-# Feature banks in two stacks of two, pins facing the channel between the stacks
+# Feature banks in two stacks of two, pins facing the channel between the stacks, with a gap
+# between the banks of a stack
 set west_stack_x [expr {$core_x0 + $tag_width + $scheduler_width}]
 set east_stack_x [expr {$west_stack_x + $bank_width + $feature_channel}]
 put_macro [lindex $bank_macros 0] $west_stack_x [expr {$stack_top - $bank_height}] MY
-put_macro [lindex $bank_macros 2] $west_stack_x [expr {$stack_top - 2 * $bank_height}] MY
+put_macro [lindex $bank_macros 2] $west_stack_x [expr {$stack_top - 2 * $bank_height - $feature_gap}] MY
 put_macro [lindex $bank_macros 1] $east_stack_x [expr {$stack_top - $bank_height}] R0
-put_macro [lindex $bank_macros 3] $east_stack_x [expr {$stack_top - 2 * $bank_height}] R0
+put_macro [lindex $bank_macros 3] $east_stack_x [expr {$stack_top - 2 * $bank_height - $feature_gap}] R0
 
 # Output macros in two columns at the east edge, pins west, centred on the core
 set east_column_x [expr {$core_x1 - $row_width}]

@@ -25,7 +25,7 @@ add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $m9_spacing -pitc
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $top_cut_pitch
 
 # Macros: their M4 supply pins meet the M5 straps

@@ -90,6 +90,9 @@ set utilization_range {52 60}
 # Macro keep-out and channels (um)
 set macro_halo 1.5
 set feature_channel 12.0
+# Gap between the two banks of a stack: their facing edge pins are a track apart when they abut,
+# and the router left M4 spacing faults there (run R10). Two halos wide, so no row lies between.
+set feature_gap [expr {2 * $macro_halo}]
 set output_channel 15.0
 set north_band 18.0
 set scheduler_width 21.0
@@ -104,11 +107,12 @@ set m7_channel_count 9
 
 # Power grid (um)
 # M5 and M6 pairs follow the kit's stock pitch. M8 straps sit in the gaps between M6 pairs, so the
-# M5 to M8 stacks never touch an M6 strap of the other net. On the trial placement these pitches
-# gave a worst static drop of 1.6% on VDD and 1.9% on VSS (40 mW at SS, fed on the M9 straps),
-# under the M7 channels, where no stack may stand.
+# M5 to M8 stacks never touch an M6 strap of the other net. No stack stands under the M7 channels.
+# With the 8-row stacks that M6.W.2 allows, the R10 grid (0.12 um M5, M9 every 21.6 um) read
+# 5.1% static drop on VSS on the R10 placement; 0.216 um M5 (three columns of cuts in each stack)
+# and an M9 strap of each net every 5.4 um read 1.9% on VSS and 1.8% on VDD.
 set rail_width 0.018
-set m5_width 0.12
+set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.3
@@ -120,12 +124,16 @@ set top_width 1.6
 set m8_pitch 10.8
 set m8_spacing [expr {$m6_pitch - $top_width}]
 set m8_offset [expr {$m6_offset + 2 * $m6_width + $m6_spacing + ($m6_pitch - 2 * $m6_width - $m6_spacing - $top_width) / 2}]
-set m9_pitch 21.6
+set m9_pitch 5.4
 set m9_spacing [expr {$m9_pitch / 2 - $top_width}]
 set m9_offset 5.0
 
 # Cut pitches that keep V6, V7 and V8 arrays within the spacing rules
 set stack_cut_pitch {0.078 0.078}
+# Rows of cuts in each M5 to M8 stack. The stack's M6 and M7 pads are as tall as its cut array,
+# and the deck allows M6 at most 640 nm across (M6.W.2); 20 rows under the 1.6 um M8 strap gave
+# 1.536 um pads (run R10). Eight rows at the 78 nm pitch give 0.6 um.
+set stack_max_rows 8
 set top_cut_pitch {0.114 0.114}
 set m8_m9_rc {{M8 8.4e-3} {M9 8.9e-3}}
 
@@ -135,3 +143,11 @@ set cell_padding 1
 set tap_distance 25
 set hold_margin_ps 15
 set setup_margin_ps 0
+# Slew and capacitance margins (percent) of the repairs after the tree and at global route, and of
+# the closure ECO on extracted parasitics. Run R10 repaired without margins and ended with eight
+# pins up to 12.5% over the slew limit at SS once extracted.
+set grt_slew_margin 15
+set grt_cap_margin 15
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_hold_margin_ps 5

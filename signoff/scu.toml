@@ -86,28 +86,80 @@ from = ["u_core_reset.release_stage[1]"]
 reason = "the core's reset state, taken into ring_clk by the ring node's scu_sync so that requests wait for the core"
 
 # Static IR drop: the SoC's M9 grid joins each of the block's M9 straps at the north and south
-# edges, and a bump row over the middle of the block feeds each strap at its centre
+# edges, and a bump row over the middle of the block feeds each strap at its centre. The straps
+# lie every 5.4 um for each net (flow/settings.tcl).
 [power]
 sources.VDD = [
-  ["M9", 16.88, 1.5], ["M9", 16.88, 64.26], ["M9", 16.88, 127.0],
-  ["M9", 38.48, 1.5], ["M9", 38.48, 64.26], ["M9", 38.48, 127.0],
-  ["M9", 60.08, 1.5], ["M9", 60.08, 64.26], ["M9", 60.08, 127.0],
-  ["M9", 81.68, 1.5], ["M9", 81.68, 64.26], ["M9", 81.68, 127.0],
-  ["M9", 103.28, 1.5], ["M9", 103.28, 64.26], ["M9", 103.28, 127.0],
-  ["M9", 124.88, 1.5], ["M9", 124.88, 64.26], ["M9", 124.88, 127.0],
-  ["M9", 146.48, 1.5], ["M9", 146.48, 64.26], ["M9", 146.48, 127.0],
-  ["M9", 168.08, 1.5], ["M9", 168.08, 64.26], ["M9", 168.08, 127.0],
-  ["M9", 189.68, 1.5], ["M9", 189.68, 64.26], ["M9", 189.68, 127.0]]
+  ["M9", 8.78, 1.5], ["M9", 8.78, 64.26], ["M9", 8.78, 127.0],
+  ["M9", 14.18, 1.5], ["M9", 14.18, 64.26], ["M9", 14.18, 127.0],
+  ["M9", 19.58, 1.5], ["M9", 19.58, 64.26], ["M9", 19.58, 127.0],
+  ["M9", 24.98, 1.5], ["M9", 24.98, 64.26], ["M9", 24.98, 127.0],
+  ["M9", 30.38, 1.5], ["M9", 30.38, 64.26], ["M9", 30.38, 127.0],
+  ["M9", 35.78, 1.5], ["M9", 35.78, 64.26], ["M9", 35.78, 127.0],
+  ["M9", 41.18, 1.5], ["M9", 41.18, 64.26], ["M9", 41.18, 127.0],
+  ["M9", 46.58, 1.5], ["M9", 46.58, 64.26], ["M9", 46.58, 127.0],
+  ["M9", 51.98, 1.5], ["M9", 51.98, 64.26], ["M9", 51.98, 127.0],
+  ["M9", 57.38, 1.5], ["M9", 57.38, 64.26], ["M9", 57.38, 127.0],
+  ["M9", 62.78, 1.5], ["M9", 62.78, 64.26], ["M9", 62.78, 127.0],
+  ["M9", 68.18, 1.5], ["M9", 68.18, 64.26], ["M9", 68.18, 127.0],
+  ["M9", 73.58, 1.5], ["M9", 73.58, 64.26], ["M9", 73.58, 127.0],
+  ["M9", 78.98, 1.5], ["M9", 78.98, 64.26], ["M9", 78.98, 127.0],
+  ["M9", 84.38, 1.5], ["M9", 84.38, 64.26], ["M9", 84.38, 127.0],
+  ["M9", 89.78, 1.5], ["M9", 89.78, 64.26], ["M9", 89.78, 127.0],
+  ["M9", 95.18, 1.5], ["M9", 95.18, 64.26], ["M9", 95.18, 127.0],
+  ["M9", 100.58, 1.5], ["M9", 100.58, 64.26], ["M9", 100.58, 127.0],
+  ["M9", 105.98, 1.5], ["M9", 105.98, 64.26], ["M9", 105.98, 127.0],
+  ["M9", 111.38, 1.5], ["M9", 111.38, 64.26], ["M9", 111.38, 127.0],
+  ["M9", 116.78, 1.5], ["M9", 116.78, 64.26], ["M9", 116.78, 127.0],
+  ["M9", 122.18, 1.5], ["M9", 122.18, 64.26], ["M9", 122.18, 127.0],
+  ["M9", 127.58, 1.5], ["M9", 127.58, 64.26], ["M9", 127.58, 127.0],
+  ["M9", 132.98, 1.5], ["M9", 132.98, 64.26], ["M9", 132.98, 127.0],
+  ["M9", 138.38, 1.5], ["M9", 138.38, 64.26], ["M9", 138.38, 127.0],
+  ["M9", 143.78, 1.5], ["M9", 143.78, 64.26], ["M9", 143.78, 127.0],
+  ["M9", 149.18, 1.5], ["M9", 149.18, 64.26], ["M9", 149.18, 127.0],
+  ["M9", 154.58, 1.5], ["M9", 154.58, 64.26], ["M9", 154.58, 127.0],
+  ["M9", 159.98, 1.5], ["M9", 159.98, 64.26], ["M9", 159.98, 127.0],
+  ["M9", 165.38, 1.5], ["M9", 165.38, 64.26], ["M9", 165.38, 127.0],
+  ["M9", 170.78, 1.5], ["M9", 170.78, 64.26], ["M9", 170.78, 127.0],
+  ["M9", 176.18, 1.5], ["M9", 176.18, 64.26], ["M9", 176.18, 127.0],
+  ["M9", 181.58, 1.5], ["M9", 181.58, 64.26], ["M9", 181.58, 127.0],
+  ["M9", 186.98, 1.5], ["M9", 186.98, 64.26], ["M9", 186.98, 127.0]]
 sources.VSS = [
   ["M9", 6.08, 1.5], ["M9", 6.08, 64.26], ["M9", 6.08, 127.0],
+  ["M9", 11.48, 1.5], ["M9", 11.48, 64.26], ["M9", 11.48, 127.0],
+  ["M9", 16.88, 1.5], ["M9", 16.88, 64.26], ["M9", 16.88, 127.0],
+  ["M9", 22.28, 1.5], ["M9", 22.28, 64.26], ["M9", 22.28, 127.0],
   ["M9", 27.68, 1.5], ["M9", 27.68, 64.26], ["M9", 27.68, 127.0],
+  ["M9", 33.08, 1.5], ["M9", 33.08, 64.26], ["M9", 33.08, 127.0],
+  ["M9", 38.48, 1.5], ["M9", 38.48, 64.26], ["M9", 38.48, 127.0],
+  ["M9", 43.88, 1.5], ["M9", 43.88, 64.26], ["M9", 43.88, 127.0],
   ["M9", 49.28, 1.5], ["M9", 49.28, 64.26], ["M9", 49.28, 127.0],
+  ["M9", 54.68, 1.5], ["M9", 54.68, 64.26], ["M9", 54.68, 127.0],
+  ["M9", 60.08, 1.5], ["M9", 60.08, 64.26], ["M9", 60.08, 127.0],
+  ["M9", 65.48, 1.5], ["M9", 65.48, 64.26], ["M9", 65.48, 127.0],
   ["M9", 70.88, 1.5], ["M9", 70.88, 64.26], ["M9", 70.88, 127.0],
+  ["M9", 76.28, 1.5], ["M9", 76.28, 64.26], ["M9", 76.28, 127.0],
+  ["M9", 81.68, 1.5], ["M9", 81.68, 64.26], ["M9", 81.68, 127.0],
+  ["M9", 87.08, 1.5], ["M9", 87.08, 64.26], ["M9", 87.08, 127.0],
   ["M9", 92.48, 1.5], ["M9", 92.48, 64.26], ["M9", 92.48, 127.0],
+  ["M9", 97.88, 1.5], ["M9", 97.88, 64.26], ["M9", 97.88, 127.0],
+  ["M9", 103.28, 1.5], ["M9", 103.28, 64.26], ["M9", 103.28, 127.0],
+  ["M9", 108.68, 1.5], ["M9", 108.68, 64.26], ["M9", 108.68, 127.0],
   ["M9", 114.08, 1.5], ["M9", 114.08, 64.26], ["M9", 114.08, 127.0],
+  ["M9", 119.48, 1.5], ["M9", 119.48, 64.26], ["M9", 119.48, 127.0],
+  ["M9", 124.88, 1.5], ["M9", 124.88, 64.26], ["M9", 124.88, 127.0],
+  ["M9", 130.28, 1.5], ["M9", 130.28, 64.26], ["M9", 130.28, 127.0],
   ["M9", 135.68, 1.5], ["M9", 135.68, 64.26], ["M9", 135.68, 127.0],
+  ["M9", 141.08, 1.5], ["M9", 141.08, 64.26], ["M9", 141.08, 127.0],
+  ["M9", 146.48, 1.5], ["M9", 146.48, 64.26], ["M9", 146.48, 127.0],
+  ["M9", 151.88, 1.5], ["M9", 151.88, 64.26], ["M9", 151.88, 127.0],
   ["M9", 157.28, 1.5], ["M9", 157.28, 64.26], ["M9", 157.28, 127.0],
-  ["M9", 178.88, 1.5], ["M9", 178.88, 64.26], ["M9", 178.88, 127.0]]
+  ["M9", 162.68, 1.5], ["M9", 162.68, 64.26], ["M9", 162.68, 127.0],
+  ["M9", 168.08, 1.5], ["M9", 168.08, 64.26], ["M9", 168.08, 127.0],
+  ["M9", 173.48, 1.5], ["M9", 173.48, 64.26], ["M9", 173.48, 127.0],
+  ["M9", 178.88, 1.5], ["M9", 178.88, 64.26], ["M9", 178.88, 127.0],
+  ["M9", 184.28, 1.5], ["M9", 184.28, 64.26], ["M9", 184.28, 127.0],
+  ["M9", 189.68, 1.5], ["M9", 189.68, 64.26], ["M9", 189.68, 127.0]]
 
 # Drivers and loads at the ports, as the SDC of each mode sets them
 [[timing.port]]

@@ -1,0 +1,147 @@
+# Closure ECO on the routed database: slew, capacitance, hold and setup repaired on extracted
+# parasitics, then only the nets whose pins changed are routed again.
+#
+# The global-route repairs work on estimated parasitics. Run R10 ended with eight pins over the
+# slew limit at SS once extracted, so this stage times the routed database with OpenRCX, repairs
+# with margins, and reroutes incrementally. With nothing to repair it writes the database unchanged.
+
+source flow/open.tcl
+source flow/report.tcl
+source flow/route_setup.tcl
+read_db $build_dir/9_route.odb
+set block [ord::get_db_block]
+route_setup
+set ::clock_tree_built 1
+set ::scan_en_free 1
+read_constraints $func_sdc
+set_dont_use $dont_use_cells
+
+# Extracted parasitics at both corners
+proc extract_routed {stem} {
+  global platform_dir build_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$stem.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$stem.spef
+  }
+}
+
+# Electrical violations at a corner, counted from the violator report
+proc count_violators {corner} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner
+  set text [utl::teeStringEnd]
+  return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+# A net's connections with each instance's master and place; a change means the net is rerouted
+proc net_signature {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend items "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+  }
+  return [lsort $items]
+}
+
+extract_routed 9_eco_before
+report_stage 9_eco_before
+set before_slow [count_violators slow]
+set before_fast [count_violators fast]
+puts "eco: before repair, $before_slow electrical violations at slow, $before_fast at fast"
+set setup_before [sta::worst_slack -corner slow -max]
+set hold_before [sta::worst_slack -corner fast -min]
+
+# Snapshot of every signal net and every cell's master
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set signatures [$net getName] [net_signature $net]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair with margins, since OpenRCX and the sign-off extraction differ by some percent. New and
+# resized cells get estimated parasitics for their nets until the reroute. Setup is repaired with
+# scan shift held off and hold with it free, as in the earlier stages.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
+
+# Legalise the new and resized cells only: every other placed cell is locked where it stands
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: $changed cells added or resized"
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route again every net whose pins changed, moved or were resized
+set dirty 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr dirty
+}
+puts "eco: $dirty nets to route again"
+global_route -end_incremental -congestion_report_file $build_dir/reports/9_eco_congestion.rpt
+if {$dirty > 0} {
+  set drc_report $build_dir/reports/9_eco_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  puts "eco: $violations routing violations after the reroute"
+}
+filler_placement $fill_cells
+check_placement -verbose
+
+# Time the result on new extracted parasitics
+extract_routed 9_eco
+report_stage 9_eco
+set after_slow [count_violators slow]
+set after_fast [count_violators fast]
+puts [format "eco: electrical violations %d -> %d at slow, %d -> %d at fast" \
+  $before_slow $after_slow $before_fast $after_fast]
+puts [format "eco: setup WNS at slow %.1f -> %.1f ps, hold WNS at fast %.1f -> %.1f ps" \
+  [expr {$setup_before * 1e12}] [expr {[sta::worst_slack -corner slow -max] * 1e12}] \
+  [expr {$hold_before * 1e12}] [expr {[sta::worst_slack -corner fast -min] * 1e12}]]
+if {$after_slow || $after_fast} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  utl::warn FLW 50 "electrical violations remain after the ECO; sign-off judges them"
+}
+write_db $build_dir/9_eco.odb
+puts "eco: wrote $build_dir/9_eco.odb"
