@@ -1158,7 +1158,7 @@ macros, so the supply straps are reached from M5.
      - MY
      - east, the scheduler
    * - feature banks 0, 2
-     - west stack of two, east of the scheduler
+     - west stack of two, 3 um apart, east of the scheduler
      - MY
      - east, the channel
    * - feature banks 1, 3
@@ -1180,9 +1180,12 @@ lies between the feature banks and the output macros in four bands, each
 beside the output macro that its two columns write. From west to east the
 macros and channels take 8.36 + 16.72 + 12 + 16.72 + 8.36 + 15 + 8.36 =
 85.5 um of the 185 um, which leaves about 100 um for the scheduler, the MAC
-array and the accumulate logic. The feature stacks are 84 um high and the
+array and the accumulate logic. The feature stacks are 87 um high and the
 output columns 67.2 um, which leaves room above them for the AXI read and
 write paths along the north edge.
+
+The two banks of a stack are 3 um apart. Abutted, their end pins lie one M4
+track apart, and the router left spacing faults between them.
 
 Pins
 ~~~~
@@ -1225,12 +1228,49 @@ are evenly spaced vertical channels across the whole block, which the flow
 blocks for routing and the abstract leaves out of its M7 obstruction.
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps with
-the block's supply pins on M9. M7 carries only the via stacks from M6 to M8,
+the block's supply pins on M9. M7 carries only the via stacks from M5 to M8,
 placed outside the reserved channels. The static drop stays within 3% on
 each rail, 21 mV at the nominal 0.7 V, and is this block's share of the SoC's
 budget. The macros draw 4 x 3 + 3 + 4 x 2 = 23 mW (about 33 mA at 0.7 V), and
-the logic draws what the workload simulation gives. The strap pitch is set
-from the first IR analysis at that power.
+the logic draws what the workload simulation gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of each net (um)
+   * - M1, M2
+     - horizontal rails
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical
+     - 0.216
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M8
+     - horizontal, between the M6 pairs
+     - 1.6
+     - 10.8
+   * - M9
+     - vertical, the supply pins
+     - 1.6
+     - 5.4
+
+Each M5 to M8 stack has 8 rows of cuts at a 78 nm pitch, because its M6 pad
+is as tall as the cut array and M6 may be at most 640 nm wide across its
+direction. The macros' M4 supply pins meet the M5 straps that cross them.
+
+For IR analysis the SoC's M9 grid is taken to join each M9 strap at the
+north and south edges, and a bump row over the middle of the block to feed
+each strap at its centre. With only one strap of each net every 21.6 um and
+0.12 um M5 straps the drop on the R10 placement was 5.1% once the stacks
+were cut to 8 rows; the table's grid gave 1.9% on the same placement.
 
 Vt mix
 ------

@@ -16,6 +16,9 @@ set ::scan_en_free 1
 read_constraints $func_sdc
 set_dont_use $dont_use_cells
 
+# Wire RC for the nets that the repairs add or change
+set_parasitics
+
 # Extracted parasitics at both corners
 proc extract_routed {stem} {
   global platform_dir build_dir
