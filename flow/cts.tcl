@@ -296,10 +296,6 @@ read_constraints $func_sdc
 estimate_parasitics -placement
 report_stage 7_cts_built
 
-# The reordered chains have new scan nets, some of them long (two were over the slew limit at SS
-# in run R10): repair slew and capacitance with the global-route margins
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-
 # Repair setup with scan shift held off, because shift runs at 100 MHz and sign-off holds scan_en
 # in every mode. Hold is repaired with scan_en free, so that the shift paths get their buffers.
 set_case_analysis 0 [get_ports scan_en]

@@ -19,7 +19,9 @@ puts "global_route: routed without overflow"
 estimate_parasitics -global_routing
 report_stage 8_grt_before_repair
 
-# Repair on the routed parasitics. The incremental router lost count of an edge's usage during
+# Repair on the routed parasitics, with margins for the extracted ones. This also catches the long
+# scan nets of the chains reordered after the tree; repair_design in the tree stage itself crashed
+# on a pin of a net that the reorder removed (signal 11 in dbNetwork::findFlatDbNet). The incremental router lost count of an edge's usage during
 # this repair (GRT-0229, usage 65535), so the design is routed again in full afterwards.
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 set_case_analysis 0 [get_ports scan_en]
