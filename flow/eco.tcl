@@ -1,9 +1,4 @@
-# Closure ECO on the routed database: slew, capacitance, hold and setup repaired on extracted
-# parasitics, then only the nets whose pins changed are routed again.
-#
-# The global-route repairs work on estimated parasitics. Run R10 ended with eight pins over the
-# slew limit at SS once extracted, so this stage times the routed database with OpenRCX, repairs
-# with margins, and reroutes incrementally. With nothing to repair it writes the database unchanged.
+# Closure ECO on the routed database
 
 source flow/open.tcl
 source flow/report.tcl
@@ -73,7 +68,6 @@ foreach inst [$block getInsts] {
 # resized cells get estimated parasitics for their nets until the reroute. Setup is repaired with
 # scan shift held off and hold with it free, as in the earlier stages.
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
@@ -100,25 +94,29 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route again every net whose pins changed, moved or were resized
+# Count the nets whose pins changed, moved or were resized
 set dirty 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
-    continue
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    incr dirty
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr dirty
 }
-puts "eco: $dirty nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/9_eco_congestion.rpt
+puts "eco: $dirty nets changed"
+
+# Route the whole block again once anything changed. The incremental route (global_route
+# -start_incremental and -end_incremental, then detailed_route) rerouted every net of the R10
+# database instead of the 16 changed ones and had 1.3 million markers at 60% of its first pass.
 if {$dirty > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/9_eco_congestion.rpt
   set drc_report $build_dir/reports/9_eco_drc.rpt
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   set violations 0
