@@ -33,14 +33,56 @@ proc count_violators {corner} {
   return [regexp -all -line {\(VIOLATED\)} $text]
 }
 
-# A net's connections with each instance's master and place; a change means the net is rerouted
+# A net's connections with each instance's footprint and place; a change means the net is
+# rerouted. The kit's R, L and SL cells share their footprint and pins, so a Vt swap changes no
+# wire and only the implant of the GDS.
 proc net_signature {net} {
   set items {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend items "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]"
+    set footprint [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+    lappend items "[$inst getName]/[[$iterm getMTerm] getName]/$footprint/[$inst getLocation]/[$inst getOrient]"
   }
   return [lsort $items]
+}
+
+# Swap the logic cells of every path under the target slack to the next faster flavor, round by
+# round. repair_timing -sequence vt_swap stopped with signal 11 in repairSetup_Legacy.
+proc swap_faster_on_paths {target_ps} {
+  set swaps 0
+  for {set round 0} {$round < 10} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $target_ps]
+    set visited [dict create]
+    set round_swaps 0
+    foreach path_end $path_ends {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [dict exists $visited [$inst getName]]} {
+          continue
+        }
+        dict set visited [$inst getName] 1
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavor]} {
+          continue
+        }
+        set faster [[ord::get_db] findMaster $stem[expr {$flavor eq "R" ? "L" : "SL"}]]
+        if {$faster ne "NULL"} {
+          $inst swapMaster $faster
+          incr round_swaps
+        }
+      }
+    }
+    incr swaps $round_swaps
+    puts [format "eco: swap round %d, %d endpoints under %.1f ps, %d swaps, WNS %.1f ps" $round \
+      [llength $path_ends] $target_ps $round_swaps [sta::worst_slack -corner slow -max]]
+    if {[llength $path_ends] == 0 || $round_swaps == 0} {
+      break
+    }
+  }
+  return $swaps
 }
 
 extract_routed 9_eco_before
@@ -66,27 +108,38 @@ foreach inst [$block getInsts] {
 
 # Repair with margins, since OpenRCX and the sign-off extraction differ by some percent. New and
 # resized cells get estimated parasitics for their nets until the reroute. Setup is repaired with
-# scan shift held off and hold with it free, as in the earlier stages.
+# scan shift held off and hold with it free, as in the earlier stages, and by Vt swaps first,
+# because they need no new wires.
 remove_fillers
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
+swap_faster_on_paths $setup_margin_ps
+if {[sta::worst_slack -corner slow -max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
+}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
 
 # Legalise the new and resized cells only: every other placed cell is locked where it stands
 set changed 0
+set swapped 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  set same_footprint [expr {[dict exists $masters $name] &&
+    [regsub {_(R|L|SL)$} [dict get $masters $name] {}] eq [regsub {_(R|L|SL)$} $master {}]}]
+  if {$same_footprint && [dict get $masters $name] ne $master} {
+    incr swapped
+  }
+  if {!$same_footprint} {
     incr changed
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "eco: $changed cells added or resized"
+puts "eco: $changed cells added or resized, $swapped Vt swaps"
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 foreach inst $locked {
@@ -138,8 +191,8 @@ set after_fast [count_violators fast]
 puts [format "eco: electrical violations %d -> %d at slow, %d -> %d at fast" \
   $before_slow $after_slow $before_fast $after_fast]
 puts [format "eco: setup WNS at slow %.1f -> %.1f ps, hold WNS at fast %.1f -> %.1f ps" \
-  [expr {$setup_before * 1e12}] [expr {[sta::worst_slack -corner slow -max] * 1e12}] \
-  [expr {$hold_before * 1e12}] [expr {[sta::worst_slack -corner fast -min] * 1e12}]]
+  $setup_before [sta::worst_slack -corner slow -max] \
+  $hold_before [sta::worst_slack -corner fast -min]]
 if {$after_slow || $after_fast} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   utl::warn FLW 50 "electrical violations remain after the ECO; sign-off judges them"
