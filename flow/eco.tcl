@@ -15,9 +15,9 @@ set_dont_use $dont_use_cells
 set_parasitics
 
 # Extracted parasitics at both corners
+define_process_corner -ext_model_index 0 X
 proc extract_routed {stem} {
   global platform_dir build_dir
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$stem.spef
   foreach corner {slow fast} {
