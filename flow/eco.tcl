@@ -25,6 +25,14 @@ proc extract_routed {stem} {
   }
 }
 
+# Worst setup slack with scan shift held off
+proc setup_wns {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set slack [sta::worst_slack -corner slow -max]
+  unset_case_analysis [get_ports scan_en]
+  return $slack
+}
+
 # Electrical violations at a corner, counted from the violator report
 proc count_violators {corner} {
   utl::teeStringBegin
@@ -90,7 +98,7 @@ report_stage 9_eco_before
 set before_slow [count_violators slow]
 set before_fast [count_violators fast]
 puts "eco: before repair, $before_slow electrical violations at slow, $before_fast at fast"
-set setup_before [sta::worst_slack -corner slow -max]
+set setup_before [setup_wns]
 set hold_before [sta::worst_slack -corner fast -min]
 
 # Snapshot of every signal net and every cell's master
@@ -191,7 +199,7 @@ set after_fast [count_violators fast]
 puts [format "eco: electrical violations %d -> %d at slow, %d -> %d at fast" \
   $before_slow $after_slow $before_fast $after_fast]
 puts [format "eco: setup WNS at slow %.1f -> %.1f ps, hold WNS at fast %.1f -> %.1f ps" \
-  $setup_before [sta::worst_slack -corner slow -max] \
+  $setup_before [setup_wns] \
   $hold_before [sta::worst_slack -corner fast -min]]
 if {$after_slow || $after_fast} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
