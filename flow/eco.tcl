@@ -93,6 +93,37 @@ proc swap_faster_on_paths {target_ps} {
   return $swaps
 }
 
+# Swap the driver of each slew or capacitance violator to the next faster flavor
+proc swap_faster_drivers {corner} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators -corner $corner
+  set text [utl::teeStringEnd]
+  set swaps 0
+  foreach {line pin_name} [regexp -all -line -inline {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavor]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster $stem[expr {$flavor eq "R" ? "L" : "SL"}]]
+      if {$faster ne "NULL"} {
+        $inst swapMaster $faster
+        incr swaps
+      }
+    }
+  }
+  puts "eco: $swaps drivers of electrical violators swapped, [count_violators $corner] violators left at $corner"
+  return $swaps
+}
+
 extract_routed 9_eco_before
 report_stage 9_eco_before
 set before_slow [count_violators slow]
@@ -114,19 +145,25 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair with margins, since OpenRCX and the sign-off extraction differ by some percent. New and
-# resized cells get estimated parasitics for their nets until the reroute. Setup is repaired with
-# scan shift held off and hold with it free, as in the earlier stages, and by Vt swaps first,
-# because they need no new wires.
+# Repair by Vt swaps first, because they need no new wires: the drivers of slew and capacitance
+# violators, then the cells of failing setup paths. Sizing and buffers, which need the whole
+# block routed again (over two hours), follow only for what is still failing. They work with
+# margins, since OpenRCX and the sign-off extraction differ by some percent. Setup is repaired
+# with scan shift held off and hold with it free, as in the earlier stages.
 remove_fillers
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+swap_faster_drivers slow
+if {[count_violators slow] || [count_violators fast]} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
 set_case_analysis 0 [get_ports scan_en]
 swap_faster_on_paths $setup_margin_ps
 if {[sta::worst_slack -corner slow -max] < 0} {
   repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 }
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
+if {[sta::worst_slack -corner fast -min] < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
+}
 
 # Legalise the new and resized cells only: every other placed cell is locked where it stands
 set changed 0

@@ -104,8 +104,9 @@ Python 3 with pytest, and Rumur for `make model`.
 make place            # synthesis through detailed placement, build/scu/5_place.odb
 make check-floorplan  # floorplan and scan targets on the placed database
 make model            # Murphi models (not part of CI; about 4 minutes)
-make gds              # scan, clock tree, routing, finish and build/scu/final.gds (about 2.5 hours on 8 threads)
-make scan-shift four-state measure   # own checks on the final database
+make gds              # scan, clock tree, routing, closure ECO, finish and build/scu/final.gds (about 2.5 hours on 8 threads)
+make eco              # the closure ECO alone: repairs on extracted parasitics, Vt swaps first, a full reroute only if a wire must change
+make scan-shift four-state lockstep measure   # own checks on the final database
 make signoff          # everything above, then signoff run signoff/scu.toml and the own checks; RECORD=1 writes runs/signoff.csv
 ```
 
