@@ -14,12 +14,15 @@ set_dont_use $dont_use_cells
 # Wire RC for the nets that the repairs add or change
 set_parasitics
 
-# Extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-proc extract_routed {stem} {
-  global platform_dir build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$stem.spef
+# Extract a database in a session of its own (flow/extract.tcl) and read its parasitics at both
+# corners. Extraction in this session dropped the router's patches from the written database
+# (R11: 15,473 M2 minimum-area faults at sign-off).
+proc extract_routed {database stem} {
+  global build_dir
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $build_dir/$stem.spef
+  file mkdir $build_dir/logs
+  exec openroad -no_init -no_splash -exit flow/extract.tcl > $build_dir/logs/$stem.extract.log 2>@1
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/$stem.spef
   }
@@ -124,7 +127,7 @@ proc swap_faster_drivers {corner} {
   return $swaps
 }
 
-extract_routed 9_eco_before
+extract_routed $build_dir/9_route.odb 9_eco_before
 report_stage 9_eco_before
 set before_slow [count_violators slow]
 set before_fast [count_violators fast]
@@ -228,8 +231,10 @@ if {$dirty > 0} {
 filler_placement $fill_cells
 check_placement -verbose
 
-# Time the result on new extracted parasitics
-extract_routed 9_eco
+# Write the database, then time it on new extracted parasitics
+write_db $build_dir/9_eco.odb
+puts "eco: wrote $build_dir/9_eco.odb"
+extract_routed $build_dir/9_eco.odb 9_eco
 report_stage 9_eco
 set after_slow [count_violators slow]
 set after_fast [count_violators fast]
@@ -242,5 +247,3 @@ if {$after_slow || $after_fast} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   utl::warn FLW 50 "electrical violations remain after the ECO; sign-off judges them"
 }
-write_db $build_dir/9_eco.odb
-puts "eco: wrote $build_dir/9_eco.odb"
