@@ -109,6 +109,15 @@ uncertainty. Figures from the signoff command are marked as such.
      - 0
      - 2 router markers, 112 DRC markers
      - 9,868 cells
+   * - `R11 <r11-grid-and-eco.rst>`_
+     - 62b5445, ECO and finish at 48bf200
+     - GDS and a whole sign-off run, from a clean clone
+     - +3.6 (signoff)
+     - 0
+     - +1.2 (signoff)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 9,846 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group
@@ -119,6 +128,6 @@ uncertainty. Figures from the signoff command are marked as such.
      - n/a
      - n/a
 
-``scu_final.png`` is the routed block of R10 and ``scu_place.png`` the placed
+``scu_final.png`` is the routed block of R11 and ``scu_place.png`` the placed
 block of R5 (blue RVT, orange LVT, red SLVT, grey macros, green hatching the
 nine M7 channels kept for the SoC's buses).

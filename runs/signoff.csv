@@ -1,16 +1,16 @@
 name,figure,value
 scu,bench_cycles,3168
 scu,bench_hit_pairs_per_kcycle,1000
-scu,cell_area_um2,9868.33
+scu,cell_area_um2,9846.34
 scu,core_area_um2,23936.6
 scu,die_area_um2,24623.4
 scu,excepted_endpoints,786
 scu,exceptions,18
-scu,hold_slack_ns,0.006093
+scu,hold_slack_ns,0.001207
 scu,max_delays_ns,11
 scu,period_ns,1
-scu,power_mw,82.5253
-scu,setup_slack_ns,0.001119
+scu,power_mw,82.678
+scu,setup_slack_ns,0.003633
 scu,synth_cells,51757
 scu,timed_endpoints,48836
-scu,wire_length_um,445025
+scu,wire_length_um,446754

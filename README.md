@@ -10,14 +10,15 @@ nine SRAM macros and about 51,000 standard cells.
 
 ![routed block](runs/scu_final.png)
 
-The routed block of run R10: RVT cells blue, LVT orange, SLVT red, the nine
+The routed block of run R11: RVT cells blue, LVT orange, SLVT red, the nine
 macros grey, and the nine M7 channels kept for the SoC's buses hatched green.
 
-The block is **not signed off**. It is routed to GDS from the frozen RTL, and
-the whole `signoff run signoff/scu.toml` has run on it in both modes at the
-slow, typical and fast corners. With `signoff/pending` it gives
-`SIGNOFF OPEN`: 24 checks pass and five are open, each listed there with its
-figure. The open items below say what each needs.
+The block is **not signed off**. `make signoff` has built it from a clean
+clone to GDS and run the whole `signoff run signoff/scu.toml` on it in both
+modes at the slow, typical and fast corners. With `signoff/pending` it gives
+`SIGNOFF OPEN`: 27 checks pass and one, `rtl`, is open on a fault of the
+command (a `tool:` row) for which the project's own `tests/lockstep` stands
+in. Timing, electrical rules, routing, DRC, LVS and IR drop pass.
 
 **RTL freeze.** The RTL is frozen at commit 013e54d. The outline, computed
 from the frozen netlist at 54% utilization and 3:2, is a core of
@@ -27,48 +28,46 @@ finding or a failing test.
 
 ## Targets and results
 
-Figures are from run R10 (`runs/r10-first-signoff.rst`), the frozen netlist
-routed at commit 695563e with the finish stage of f091457, unless the last
-column says otherwise. "signoff" marks a figure of the signoff command.
+Figures are from run R11 (`runs/r11-grid-and-eco.rst`): the frozen netlist
+built by `make signoff` from commit 62b5445, its ECO, finish and sign-off
+at 48bf200. "signoff" marks a figure of the signoff command.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit-only pairs per 1,000 cycles | at least 1,000 | 1,000 (signoff) | R10 |
+| hit-only pairs per 1,000 cycles | at least 1,000 | 1,000 (signoff) | R11 |
 | hit latency, pair taken to row written | at most 12 cycles | 11 | `tests/hit_latency` |
-| cells at synthesis | about 50,000 (ceiling 100,000) | 51,757 (signoff) | R10 |
-| cells placed and routed | | 62,620, 9,868 um2 | R10 |
-| outline | 54%, 3:2 | core 189.432 x 126.360 um, 54.0% at the floorplan | R10 |
-| utilization placed | 52 to 60% | 55.9% placed, 59.6% routed with taps (signoff) | R10 |
-| clk setup, func, SS | met | +1.1 ps (signoff) | R10 |
-| clk hold, func, FF | met | +6.1 ps (signoff) | R10 |
-| setup and hold, shift | met | setup +6.32 ns at SS, hold +6.1 ps at FF (signoff) | R10 |
-| port registers from the mean arrival | 5% of the period or 30 ps | within 31.6 ps (signoff, pass); 10.6 ps (`tests/measure`) | R10 |
-| clock insertion at SS | | 304 ps, skew 54 ps (signoff) | R10 |
-| clock slew at typical | at most 60 ps | 58 ps (signoff) | R10 |
-| power on the workload | | 82.5 mW (signoff; macros by their typical views) | R10 |
-| static IR drop per rail | 3% | 3.00% VDD, 4.62% VSS (signoff; missed) | R10 |
-| routing, DRC, LVS | clean | LVS passes; 2 router markers and 112 DRC markers (signoff; missed) | R10 |
-| gate-level bench, equivalence, crossings | pass | pass (signoff) | R10 |
-| RTL coverage | 90% lines and branches | 100%, 99.4% (signoff) | R10 |
-| mutants caught | 85% and 70% | 93.3%, 90% (signoff) | R10 |
-| scan chains | 16 on clk, 1 on ring_clk | 16 x 718/719 and 1 x 100 flops, every bit shifts (`tests/scan_shift`) | R10 |
-| SLVT share after the Vt ECO | at most 32% | 5.4% before the ECO (`tests/measure`) | R10 |
-| RVT share after the Vt ECO | at least 30% | 74.5% before the ECO (`tests/measure`) | R10 |
+| cells at synthesis | about 50,000 (ceiling 100,000) | 51,757 (signoff) | R11 |
+| cells placed and routed | | 62,358, 9,846 um2 | R11 |
+| outline | 54%, 3:2 | core 189.432 x 126.360 um, 54.0% at the floorplan | R11 |
+| utilization placed | 52 to 60% | 55.9% placed, 59.5% routed with taps (signoff) | R11 |
+| clk setup, func, SS | met | +3.6 ps (signoff) | R11 |
+| clk hold, func, FF | met | +1.2 ps (signoff) | R11 |
+| setup and hold, shift | met | setup +6.40 ns at SS, hold +1.2 ps at FF (signoff) | R11 |
+| port registers from the mean arrival | 5% of the period or 30 ps | within 27.9 ps (signoff); 12.8 ps (`tests/measure`) | R11 |
+| clock insertion at SS | | 308 ps, skew 57 ps (signoff) | R11 |
+| clock slew at typical | at most 60 ps | 37.5 ps (signoff) | R11 |
+| power on the workload | | 82.7 mW (signoff; macros by their typical views) | R11 |
+| static IR drop per rail | 3% | 1.75% VDD, 1.86% VSS (signoff) | R11 |
+| routing, DRC, LVS | clean | clean, no marker beyond stock blocks' rules (signoff) | R11 |
+| gate-level bench, equivalence, crossings | pass | pass (signoff); RTL against the final netlist by `tests/lockstep` | R11 |
+| RTL coverage | 90% lines and branches | 100%, 99.4% (signoff) | R11 |
+| mutants caught | 85% and 70% | 93.3%, 90% (signoff) | R11 |
+| scan chains | 16 on clk, 1 on ring_clk | 16 x 718/719 and 1 x 100 flops, every bit shifts (`tests/scan_shift`) | R11 |
+| SLVT share after the Vt ECO | at most 32% | 5.4% before the ECO (`tests/measure`) | R11 |
+| RVT share after the Vt ECO | at least 30% | 74.3% before the ECO (`tests/measure`) | R11 |
 
 The runs table and the record of each run are in `runs/`.
 
 ## Open
 
-- The items in `signoff/pending`, each with its figure and cause: the slew
-  of eight pins at SS (two of them on scan nets whose ends moved when the
-  chains were reordered after the tree), two M4 markers where stacked
-  feature banks abut, DRC
-  markers at the power stacks under the M8 straps, IR drop at the output row
-  macros, and the `rtl` check's random runs. The next step is a scripted ECO
-  on the routed database for the slews, and a floorplan and grid change for
-  the rest.
-- `make signoff` has not yet been run from a clean checkout; R10 was built
-  stage by stage, with the finish stage run by hand (`runs/r10-first-signoff.rst`).
+- The `rtl` check's random runs report 1,392 differences, each in the first
+  cycle, in registers whose next states the same check proves equal to the
+  RTL. The row in `signoff/pending` starts with `tool:`, and
+  `tests/lockstep` (the RTL and the final netlist side by side from reset,
+  every output compared) stands in and passes.
+- R11's `make signoff` stopped twice on flow faults and was restarted in the
+  same clone after each fix, which kept the stages whose inputs had not
+  changed (`runs/r11-grid-and-eco.rst`).
 - The Vt recovery ECO has not been done; the Vt mix above is the closure
   netlist's.
 - Four mutants survive; each is argued equivalent at the ports in
@@ -84,7 +83,7 @@ The runs table and the record of each run are in `runs/`.
 | `sim/macros/` | behavioural models of the three ASAP7 macros |
 | `tb/` | self-checking top-level testbench (twelve runs) |
 | `model/` | bit-exact Python reference model and the Murphi models of the ordering rules |
-| `tests/` | own tests: two-node ring, hit latency, scan shift, four-state, measurements; `tests/cases/` holds the generated reference layer |
+| `tests/` | own tests: two-node ring, hit latency, scan shift, four-state, lockstep against the netlist, measurements; `tests/cases/` holds the generated reference layer |
 | `constraints/` | SDC for the modes `func` and `shift` (ps, fF) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings in `flow/settings.tcl` |
 | `signoff/` | sign-off configuration and the specification's limits |
