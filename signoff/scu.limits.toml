@@ -62,3 +62,8 @@ macro_mw = { fakeram_256x64 = 3.0, fakeram7_256x32 = 3.0, fakeregfile_128x64 = 2
 [[goal]]
 figure = "bench_hit_pairs_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: core 189.432 x 126.360 um at 54% and 3:2, die 191.592 x 128.520 um
+[[goal]]
+figure = "die_area_um2"
+max = 24624
