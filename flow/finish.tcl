@@ -68,12 +68,21 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build_dir/final.v
 puts "finish: wrote $build_dir/final.v"
 
-# Time the functional mode on extracted parasitics, as sign-off does
+# Time the functional mode on extracted parasitics, read back at each corner as sign-off reads
+# them, with setup judged with scan shift held off and hold with it free, as the ECO stage does.
+# Without the read-back the report timed estimated wires (R11: hold -30.0 ps where sign-off
+# read +1.2 ps).
 set ::clock_tree_built 1
+set ::scan_en_free 1
 read_constraints $func_sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
 report_stage final
+set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -corner slow -group_path_count 3 -format end
+unset_case_analysis [get_ports scan_en]
 report_checks -path_delay min -corner fast -group_path_count 3 -format end

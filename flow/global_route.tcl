@@ -21,8 +21,9 @@ report_stage 8_grt_before_repair
 
 # Repair on the routed parasitics, with margins for the extracted ones. This also catches the long
 # scan nets of the chains reordered after the tree; repair_design in the tree stage itself crashed
-# on a pin of a net that the reorder removed (signal 11 in dbNetwork::findFlatDbNet). The incremental router lost count of an edge's usage during
-# this repair (GRT-0229, usage 65535), so the design is routed again in full afterwards.
+# on a pin of a net that the reorder removed (signal 11 in dbNetwork::findFlatDbNet). The
+# incremental router lost count of an edge's usage during this repair (GRT-0229, usage 65535),
+# so the design is routed again in full afterwards.
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
