@@ -130,4 +130,6 @@ model:
 
 FORCE:
 
+include eco/vt.mk
+include flow/handoff.mk
 include flow/backend.mk

@@ -1222,16 +1222,18 @@ edge.
 Routing and power
 ~~~~~~~~~~~~~~~~~
 
-Signals route on M1 to M7. One third of the M7 tracks, about 960 of 2,890
-(62 um of the width), are kept free for the SoC's sensor-to-NPU buses. They
+Signals route on M1 to M7. One third of the M7 tracks, 999 of 2,994 in nine
+channels of 111 tracks, are kept free for the SoC's sensor-to-NPU buses. They
 are evenly spaced vertical channels across the whole block, which the flow
 blocks for routing and the abstract leaves out of its M7 obstruction.
 
 The grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps with
 the block's supply pins on M9. M7 carries only the via stacks from M5 to M8,
-placed outside the reserved channels. The static drop stays within 3% on
-each rail, 21 mV at the nominal 0.7 V, and is this block's share of the SoC's
-budget. The macros draw 4 x 3 + 3 + 4 x 2 = 23 mW (about 33 mA at 0.7 V), and
+placed outside the reserved channels. The static drop from the SoC's bumps to
+any cell stays within 3% on each rail, 21 mV at the nominal 0.7 V. Because
+the drops of the SoC grid and of the block add, the block's own drop from its
+M9 feed points is its share of that limit, and the SoC grid must keep to the
+rest. The macros draw 4 x 3 + 3 + 4 x 2 = 23 mW (about 33 mA at 0.7 V), and
 the logic draws what the workload simulation gives.
 
 .. list-table::
@@ -1275,15 +1277,54 @@ were cut to 8 rows; the table's grid gave 1.9% on the same placement.
 Vt mix
 ------
 
-Synthesis and repair may use RVT, LVT and SLVT cells, with RVT flops and clock
-buffers. After closure an ECO on the routed database swaps cells to slower
-flavours in order of slack until SLVT is at most 32% and RVT at least 30% of
-the standard cells, with fill, tap and decap cells excluded. Timing must close
-at both corners after the swap, and no routing is added. At 51,000 cells this
-allows at most 16,320 SLVT cells and needs at least 15,300 RVT cells. The
-9,800 flops are 19% of the cells, so about 5,500 more cells, clock buffers
-included, must end up as RVT. The ECO is a script on the closed database with its own sign-off
-configuration and the same limits.
+Synthesis and repair may use RVT, LVT and SLVT cells. Flops come from RVT and
+the clock tree from one LVT buffer (``BUFx12f_ASAP7_75t_L``), because RVT
+buffers gave 0.45 ns of insertion. The closed block of R11 already lies inside
+the product's mix, with 5.4% SLVT and 74.3% RVT of its 62,358 standard cells
+(fill, tap and decap cells excluded), so the Vt recovery ECO is worth the
+leakage that it recovers.
+
+The slack that the closed block leaves for the ECO is in the table, from the
+sign-off timing of R11 at SS in the functional mode. Nearly all of the tight
+endpoints are in the output cache (the accumulate into ``dirty_q`` and the row
+registers) and the scheduler (the issue pick), and the MAC array has more than
+100 ps on all but 182 of its 6,594 endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup slack at SS (ps)
+     - endpoints
+   * - under 5
+     - 2
+   * - 5 to 10
+     - 39
+   * - 10 to 25
+     - 152
+   * - 25 to 50
+     - 146
+   * - 50 to 100
+     - 442
+   * - 100 to 200
+     - 1,616
+   * - over 200
+     - 21,809
+
+The ECO (``eco/vt_recovery.tcl``) reads the closed database and swaps logic
+cells to the next slower flavor, SLVT to LVT and LVT to RVT, which keeps the
+footprint, the pins and every wire. Flops, clock gates, clock-tree cells and
+any cell on a clock net keep their flavor. Each round measures every
+candidate's setup slack, delay and leakage at SS, swaps it once to learn the
+delay and leakage of the slower flavor, and ranks the candidates by leakage
+saved per picosecond of delay added. A candidate is tried only where its slack
+is at least 5 ps plus three times its own cost, since the cells of one path
+share that slack. The ranked cells are swapped together, and on every path
+that then falls under 5 ps, or under its starting slack if it began there,
+half of the swapped cells with the lowest ratio are swapped back until no
+path fails. Swaps whose nets come within 3% of the 320 ps slew limit, break a
+capacitance limit or touch a failing hold path at FF are undone too. The
+database is extracted again after each round, and the rounds stop when one
+recovers less than 1% of the starting leakage.
 
 Area
 ----

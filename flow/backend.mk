@@ -83,12 +83,25 @@ measure: $(BUILD)/final.odb $(BUILD)/5_place.odb
 
 backend-checks: four-state scan-shift lockstep measure
 
-# Sign-off: the whole flow to GDS, the signoff command, then the own checks. RECORD=1 also writes
-# runs/signoff.csv.
-SIGNOFF_OUT := build/signoff/scu
+# Sign-off: both levels to GDS, the signoff command on each (side by side, on SIGNOFF_LEVEL_JOBS
+# cores each), their own checks, then the hand-off views. RECORD=1 also writes runs/signoff.csv.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_LEVEL_JOBS ?= 7
 .PHONY: signoff
-signoff: $(BUILD)/final.gds $(BUILD)/final.v
-	@status=0; \
-	signoff run signoff/scu.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
+signoff: $(BUILD)/final.gds $(BUILD)/final.v $(VT_BUILD)/final.gds $(VT_BUILD)/final.v
+	@mkdir -p $(LOGS); status=0; start=$$(date +%s); \
+	pids=""; \
+	for level in scu scu_vt; do \
+	  echo "make: signoff run signoff/$$level.toml"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(SIGNOFF_OUT)/$$level $(if $(RECORD),--record) \
+	    > $(LOGS)/signoff_$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	  sleep 60; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in scu scu_vt; do tail -n 1 $(LOGS)/signoff_$$level.log; done; \
+	echo "make: signoff took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
 	$(MAKE) backend-checks || status=1; \
+	$(MAKE) vt-checks || status=1; \
+	$(MAKE) handoff handoff-check || status=1; \
 	exit $$status

@@ -57,14 +57,7 @@ write_def $build_dir/final.def
 puts "finish: wrote $build_dir/final.odb and $build_dir/final.def"
 
 # Write the netlist without fill, tap and decap cells
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[physical_only $master]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
+set physical_only [physical_masters]
 write_verilog -remove_cells $physical_only $build_dir/final.v
 puts "finish: wrote $build_dir/final.v"
 

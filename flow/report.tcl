@@ -62,3 +62,16 @@ proc physical_only {master} {
   set name [$master getName]
   return [regexp {^(FILLER|DECAP|TAPCELL)} $name]
 }
+
+# Names of every fill, tap and decap master
+proc physical_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[physical_only $master]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}

@@ -251,7 +251,8 @@ passes utilization (55.9% placed), the Vt mix (5.4% SLVT and 74.3% RVT of
 62,358 cells, before the Vt recovery ECO) and the port-register skew at three
 corners (within 12.8 ps of the mean).
 
-Not checked here: the report of ``flow/finish.tcl`` extracts but does not
-read its parasitics back, and shows setup +46.5 ps and hold -30.0 ps against
-sign-off's +3.6 and +1.2 ps, as R10's did. The ECO's report agrees with
-sign-off and is the one to read.
+The report of ``flow/finish.tcl`` in this run extracted but did not read its
+parasitics back, so its setup +46.5 ps and hold -30.0 ps were times on
+estimated wires, not figures of the block. Sign-off and the ECO's report read
++3.6 and +1.2 ps. The report reads the parasitics since R12, and gives +3.6
+and +1.2 ps on this database.
