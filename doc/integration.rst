@@ -585,16 +585,18 @@ them.
 Open items
 ----------
 
-* The block is not signed off. The sign-off run of R11 gives
-  ``SIGNOFF OPEN`` with one open check, ``rtl``. Its random runs report 1,392
-  differences from the RTL, each in the first cycle and in multiplier
-  registers whose next states the same check proves equal to the RTL. The row
-  in ``signoff/pending`` lists this as a fault of the check, and
+* Neither level is signed off. The closed block gives ``SIGNOFF OPEN`` with
+  one open check, ``rtl``, and the ECO database failed only ``rtl`` and
+  ``record`` in its trial (R13). The ``rtl`` check proves every register and
+  output equal to the RTL, but its random runs start the four copies of the
+  MAC row register (``u_mac_array.g_band[*].band_row``) from different
+  values, while its own reading of the RTL merges them into one. The row in
+  ``signoff/pending`` lists this as a fault of the check, and
   ``tests/lockstep``, which compares the RTL and the final netlist from
   reset, stands in and passes.
-* The Vt recovery ECO has not been run yet. The figures here are from the
-  closure database.
-* The ``make signoff`` of R11 stopped twice on flow faults and was restarted
-  in the same clone after each fix.
+* Release 1.0, one ``make signoff`` that builds both levels and the views at
+  one commit, has not been run. The figures here are from R11, whose
+  database R12 rebuilt unchanged, and from the ECO trial R13.
 * Four mutants survive, and each is argued to be equivalent at the ports.
 * The SRAM macros have typical-only timing views and no layout in the kit.
+  You merge their layouts into the GDS.

@@ -118,6 +118,24 @@ uncertainty. Figures from the signoff command are marked as such.
      - 0
      - 0 router markers, 0 DRC markers
      - 9,846 cells
+   * - `R12 <r12-closure.rst>`_
+     - a68117b
+     - GDS and a whole sign-off run, one uninterrupted make signoff from a clean clone
+     - +3.6 (signoff)
+     - 0
+     - +1.2 (signoff)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 9,846 cells
+   * - `R13 <r13-vt-recovery.rst>`_
+     - 314ed21 (ECO script), on the closed database of R11 and R12
+     - Vt recovery ECO and its sign-off run
+     - +3.9 (signoff)
+     - 0
+     - +2.0 (signoff)
+     - no new routing
+     - 0 DRC markers
+     - 9,846 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group
@@ -128,6 +146,8 @@ uncertainty. Figures from the signoff command are marked as such.
      - n/a
      - n/a
 
-``scu_final.png`` is the routed block of R11 and ``scu_place.png`` the placed
+``scu_final.png`` is the routed block of R12 (the same as R11's),
+``scu_vt.png`` the same block after the Vt recovery ECO of R13, and
+``scu_place.png`` the placed
 block of R5 (blue RVT, orange LVT, red SLVT, grey macros, green hatching the
 nine M7 channels kept for the SoC's buses).

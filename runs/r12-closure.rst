@@ -2,7 +2,61 @@ R12: closure run from a clean clone
 ===================================
 
 R12 is one uninterrupted ``make signoff RECORD=1`` in a fresh clone of
-a68117b, on 8 threads, started at 14:52 UTC. It was not restarted.
+a68117b, on 8 threads, started at 14:52 UTC. It was not restarted, and it
+ended with status 0 after 12,881 s. Its verdict line:
+
+.. code-block:: text
+
+   SIGNOFF OPEN scu (not signed off): 26 passed; open: rtl; not applicable: lock,
+   frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a clone that stands alone; ``signoff lock``
+passes in the working tree. ``record`` wrote the 15 figures of
+``runs/signoff.csv``, which came out equal to R11's. The only open item is
+the ``rtl`` row described below, which ``signoff/pending`` lists as a fault
+of the command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+   * - synthesis
+     - 58
+   * - floorplan
+     - 23
+   * - power grid
+     - 16
+   * - global placement
+     - 222
+   * - placement
+     - 461
+   * - scan
+     - 110
+   * - clock tree
+     - 410
+   * - global route
+     - 525
+   * - detailed route
+     - 8,664
+   * - closure ECO
+     - 435
+   * - finish
+     - 216
+   * - signoff, 8 cores
+     - about 1,000
+   * - own checks
+     - about 700
+
+Every stage report, ``final.v``, ``final.def`` and the sign-off figures
+equal R11's byte for byte, so the flow repeats exactly on 8 threads and R11's
+records hold for this database. Detailed routing took 144 minutes against
+R11's 132, with other runs beside it, and left 0 violations. Setup is
++3.6 ps at SS and hold +1.2 ps at FF in both modes; the worst slew is
+319.5 ps against 320. The own checks passed: ``tests/scan_shift`` 17 of 17
+chains, ``tests/four_state``, ``tests/lockstep`` on 4 seeds and
+``tests/measure`` 10 of 10 (55.9% placed, SLVT 5.4%, RVT 74.3%, port
+registers within 12.8 ps of the mean at SS).
 
 The rtl row
 -----------

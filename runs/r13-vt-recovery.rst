@@ -146,3 +146,17 @@ slack, and 201 of the 324 tried were undone. Where they lie was not mapped
 cell by cell. The closed block's tight endpoints are in the output cache and
 the scheduler (``doc/spec.rst``, Vt mix), and flops, clock gates and the
 LVT clock tree keep their flavor by rule.
+
+Make path
+---------
+
+The new part of ``make signoff`` (the ECO, its GDS, both sign-off runs side
+by side, the own checks of both levels and ``make handoff handoff-check``)
+ran once end to end in a scratch clone of 314ed21. That clone held R11's
+stage outputs with their input records rewritten, so make started at the
+ECO, and the two sign-off runs were replaced by a stub that printed a
+verdict, so the recipe was tested and the checks were not. Make ended with
+status 0: the ECO took 1,207 s on 3 threads, scan shift passed 17 chains on
+both levels, lockstep and four-state passed, measure passed 10 of 10 on both
+levels, and the hand-off check passed and failed its two faulty views as
+intended.
