@@ -85,7 +85,8 @@ module scu_mac_array #(
       .gclk    (band_clock)
     );
 
-    always_ff @(posedge band_clock) begin
+    // keep: the four copies are deliberate (one beside each band), so no tool may merge them
+    (* keep *) always_ff @(posedge band_clock) begin
       band_row <= row_data;
     end
 
