@@ -12,8 +12,13 @@ its supplies on M9.
 
 The ports, registers and resets are specified in *SCU interface*, and the
 floorplan, clocking and power grid are derived in *SCU specification*.
-Figures marked R11 come from run R11, the closed block before the Vt recovery
-ECO, and from its sign-off run. Later runs will replace them. A figure that
+The views are those of release 1.0 (commit 401db95), built by run R14 from
+the database after the Vt recovery ECO. Figures marked R11 come from run
+R11, the closed block before the ECO, and from its sign-off run. R14 rebuilt
+that closed database byte for byte, and its ECO changed only cell flavors
+(no cell added or moved, no wire changed, the clock tree kept), so these
+figures hold for the views; R14's sign-off of the ECO database gave the same
+drop, clock arrivals and port skew. A figure that
 rests on the typical-only views of the SRAM macros, or on the macro powers
 that the specification assumes, is marked as an estimate.
 
@@ -227,8 +232,8 @@ from the bumps to the feed points may take only what the block leaves.
 Both drops are estimates. They rest on the macro powers that the
 specification sets for IR analysis and on the logic power of the workload
 simulation at TT, which leaves out glitch power. On that workload the block
-drew 82.7 mW at TT in R11, also an estimate, because the macro power comes
-from their typical views.
+drew 82.7 mW at TT in R11, and 82.6 mW after the Vt recovery ECO in R14,
+also estimates, because the macro power comes from their typical views.
 
 Clocks
 ------
@@ -585,18 +590,9 @@ them.
 Open items
 ----------
 
-* Neither level is signed off. The closed block gives ``SIGNOFF OPEN`` with
-  one open check, ``rtl``, and the ECO database failed only ``rtl`` and
-  ``record`` in its trial (R13). The ``rtl`` check proves every register and
-  output equal to the RTL, but its random runs start the four copies of the
-  MAC row register (``u_mac_array.g_band[*].band_row``) from different
-  values, while its own reading of the RTL merges them into one. The row in
-  ``signoff/pending`` lists this as a fault of the check, and
-  ``tests/lockstep``, which compares the RTL and the final netlist from
-  reset, stands in and passes.
-* Release 1.0, one ``make signoff`` that builds both levels and the views at
-  one commit, has not been run. The figures here are from R11, whose
-  database R12 rebuilt unchanged, and from the ECO trial R13.
+* Both levels give ``SIGNOFF PASS`` in R14, the release run, with nothing
+  pending. The closed block passed 27 checks and the ECO database 28, its
+  ``frozen`` check among them.
 * Four mutants survive, and each is argued to be equivalent at the ports.
 * The SRAM macros have typical-only timing views and no layout in the kit.
   You merge their layouts into the GDS.

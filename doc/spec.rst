@@ -1326,6 +1326,13 @@ capacitance limit or touch a failing hold path at FF are undone too. The
 database is extracted again after each round, and the rounds stop when one
 recovers less than 1% of the starting leakage.
 
+In the release run (R14) the ECO stopped after three rounds. It swapped
+11,780 cells, cut the logic cells' leakage at SS from 522.5 to 359.1 uW
+(31.3%), and left 2.3% SLVT, 5.7% LVT and 92.0% RVT of the 62,358 standard
+cells, with setup at +3.9 ps and hold at +2.0 ps. The SLVT logic cells that
+remain sit on paths with under 20 ps of slack, most of them into the output
+cache (``runs/r14-release.rst``).
+
 Area
 ----
 

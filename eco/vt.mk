@@ -3,7 +3,7 @@
 VT_BUILD := build/scu_vt
 VT_INPUTS := $(BUILD)/final.odb eco/vt_recovery.tcl flow/extract.tcl flow/report.tcl $(OPEN) $(SDC)
 
-.PHONY: vt vt-gds vt-scan-shift vt-lockstep vt-measure vt-checks
+.PHONY: vt vt-gds vt-scan-shift vt-lockstep vt-measure vt-checks vt-residue
 
 vt: $(VT_BUILD)/final.odb
 vt-gds: $(VT_BUILD)/final.gds
@@ -41,3 +41,9 @@ vt-measure: $(VT_BUILD)/final.odb $(BUILD)/5_place.odb
 	BUILD_DIR=$(VT_BUILD)/tests/measure bash tests/measure/run.sh $(VT_BUILD)/final.odb $(BUILD)/5_place.odb
 
 vt-checks: four-state vt-scan-shift vt-lockstep vt-measure
+
+# Where the ECO left SLVT and LVT cells, by unit and slack (a report; about 15 minutes)
+vt-residue: $(VT_BUILD)/final.odb
+	SCU_VT_BUILD_DIR=$(VT_BUILD) $(OPENROAD) -no_init -no_splash -exit eco/vt_residue.tcl > $(VT_BUILD)/logs/vt_residue.log 2>&1 \
+	  || { echo "make: eco/vt_residue.tcl failed, see $(VT_BUILD)/logs/vt_residue.log"; exit 1; }
+	@cat $(VT_BUILD)/reports/vt_residue.txt

@@ -136,6 +136,15 @@ uncertainty. Figures from the signoff command are marked as such.
      - no new routing
      - 0 DRC markers
      - 9,846 cells
+   * - `R14 <r14-release.rst>`_
+     - 401db95 (release 1.0)
+     - both levels to GDS and signed off, own checks and hand-off views, one uninterrupted make signoff from a clean clone
+     - +3.6 closed, +3.9 after the Vt ECO (signoff)
+     - 0
+     - +1.2 closed, +2.0 after the Vt ECO (signoff)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 9,846 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group
@@ -146,8 +155,8 @@ uncertainty. Figures from the signoff command are marked as such.
      - n/a
      - n/a
 
-``scu_final.png`` is the routed block of R12 (the same as R11's),
-``scu_vt.png`` the same block after the Vt recovery ECO of R13, and
+``scu_final.png`` is the routed block of R12 (the same as R11's and R14's),
+``scu_vt.png`` the same block after the Vt recovery ECO of R14, and
 ``scu_place.png`` the placed
 block of R5 (blue RVT, orange LVT, red SLVT, grey macros, green hatching the
 nine M7 channels kept for the SoC's buses).

@@ -128,3 +128,8 @@ both corners and holds scan shift off for setup, as the ECO stage does. On
 the R11 database it then reads setup +3.6 ps and hold +1.2 ps, the
 sign-off figures. The earlier stages' reports (placement, tree, global
 route) time estimated wires and are not compared with sign-off.
+
+Later, in R14: the copies now carry ``(* keep *)`` in the RTL (401db95), so
+that the check's RTL read keeps all four. Synthesis output did not change,
+the ``rtl`` check passed in full, and the pending rows were removed
+(``runs/r14-release.rst``).

@@ -120,8 +120,9 @@ the closed block, and ``record``, because ``runs/signoff.csv`` had no row for
 ``scu_vt`` yet (a run with ``--record`` writes it). ``frozen`` passed all 24
 items: ports, logic, placement, clock tree, pins, pin order, outline and the
 wires of every layer from M1 to M9 are those of the closed database. The
-``scu_vt:rtl:random`` row now stands in ``signoff/pending`` with the closed
-block's reason.
+``scu_vt:rtl:random`` row then stood in ``signoff/pending`` with the closed
+block's reason, until 401db95 mended the cause and removed both rows
+(``runs/r14-release.rst``).
 
 The own checks passed on the trial's netlist and database: ``tests/scan_shift``
 shifted every bit of the 17 chains, ``tests/lockstep`` matched the RTL on

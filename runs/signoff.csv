@@ -14,3 +14,18 @@ scu,setup_slack_ns,0.003633
 scu,synth_cells,51757
 scu,timed_endpoints,48836
 scu,wire_length_um,446754
+scu_vt,bench_cycles,3168
+scu_vt,bench_hit_pairs_per_kcycle,1000
+scu_vt,cell_area_um2,9846.34
+scu_vt,core_area_um2,23936.6
+scu_vt,die_area_um2,24623.4
+scu_vt,excepted_endpoints,786
+scu_vt,exceptions,18
+scu_vt,hold_slack_ns,0.002024
+scu_vt,max_delays_ns,11
+scu_vt,period_ns,1
+scu_vt,power_mw,82.5741
+scu_vt,setup_slack_ns,0.003917
+scu_vt,synth_cells,51757
+scu_vt,timed_endpoints,48836
+scu_vt,wire_length_um,446754

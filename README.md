@@ -10,93 +10,97 @@ nine SRAM macros and about 51,000 standard cells (62,358 placed and routed).
 
 ![routed block](runs/scu_vt.png)
 
-The routed block of run R12 after the Vt recovery ECO of R13: RVT cells
-blue, LVT orange, SLVT red, the nine macros grey, and the nine M7 channels
-kept for the SoC's buses hatched green.
+The routed block of release 1.0 (run R14) after the Vt recovery ECO: RVT
+cells blue, LVT orange, SLVT red, the nine macros grey, and the nine M7
+channels kept for the SoC's buses hatched green.
+
+**Release 1.0 is commit 401db95.** Run R14 (`runs/r14-release.rst`), one
+uninterrupted `make signoff RECORD=1` in a clean clone of 401db95 on 8
+threads, built both levels, signed both off, ran the own checks of both and
+built and checked the hand-off views. Every figure below comes from that
+run; later commits change only records, docs and a report script, no input
+of a build stage.
 
 The design has two sign-off levels with the same limits: `scu`, the closed
 block, and `scu_vt`, the same database after the Vt recovery ECO, which goes
 to SoC integration.
 
-- **`scu` is not signed off, and stands open on one fault of the command.**
-  Run R12, one uninterrupted `make signoff RECORD=1` in a clean clone of
-  a68117b, built the block to GDS and ran the whole
-  `signoff run signoff/scu.toml` on it. With `signoff/pending` it gives
-  `SIGNOFF OPEN`: 26 checks pass, and `rtl` is open on a row that starts
-  with `tool:`. The scan shift, four-state, lockstep and measurement scripts
-  pass on it.
-- **`scu_vt` is not signed off.** Run R13 ran the ECO script on the closed
-  database and `signoff run signoff/scu_vt.toml` on the result. Every check
-  passed but `rtl`, on the same fault as the closed block (now in
-  `signoff/pending`), and `record`, since `runs/signoff.csv` had no row for
-  `scu_vt` before a run with `--record`. No run of `make signoff` has yet
-  built both levels and the hand-off views together, so release 1.0 has not
-  been made.
+- **`scu` is signed off:** `SIGNOFF PASS scu: 27 passed` in R14.
+- **`scu_vt` is signed off:** `SIGNOFF PASS scu_vt: 28 passed` in R14,
+  `frozen` among them (ports, logic, placement, clock tree, pins, outline
+  and every wire from M1 to M9 kept from the closed block).
+- Nothing is pending: `signoff/pending` is gone. The scan shift, four-state,
+  lockstep and measurement scripts pass on both levels, and the hand-off
+  check passes on the views.
 
-**RTL freeze.** The RTL is frozen at commit 013e54d. The outline, computed
-from the frozen netlist at 54% utilization and 3:2, is a core of
-189.432 x 126.360 um in a die of 191.592 x 128.520 um, fixed in
-`flow/settings.tcl` and held by the specification's die area goal.
+**RTL freeze.** The RTL was frozen at commit 013e54d. Since then one
+attribute was added (401db95): `(* keep *)` on the four copies of the MAC
+row register, so that the `rtl` check's own RTL read keeps the four
+registers that the netlist has. Synthesis writes the same netlist byte for
+byte. The outline, computed from the frozen netlist at 54% utilization and
+3:2, is a core of 189.432 x 126.360 um in a die of 191.592 x 128.520 um,
+fixed in `flow/settings.tcl` and held by the specification's die area goal.
 
 ## Targets and results
 
-Closed block: run R12 (`runs/r12-closure.rst`), `make signoff` from a clean
-clone of a68117b. After the ECO: run R13 (`runs/r13-vt-recovery.rst`), the
-ECO script of 314ed21 on the same closed database. "signoff" marks a figure
-of the signoff command.
+Both columns: run R14, `make signoff RECORD=1` from a clean clone of
+401db95 (release 1.0). "signoff" marks a figure of the signoff command; the
+others name the script that measured them on that run's databases.
 
-| target | limit | closed block, R12 | after the Vt ECO, R13 |
+| target | limit | `scu`, closed block | `scu_vt`, after the Vt ECO |
 |---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS, 27 passed | PASS, 28 passed |
 | hit-only pairs per 1,000 cycles | at least 1,000 | 1,000 (signoff) | 1,000 (signoff) |
-| hit latency, pair taken to row written | at most 12 cycles | 11 (`tests/hit_latency`) | same RTL |
-| cells at synthesis | about 50,000 (ceiling 100,000) | 51,757 (signoff) | 51,757 |
-| cells placed and routed | | 62,358, 9,846 um2 | 62,358, 9,846 um2 |
+| hit latency, pair taken to row written | at most 12 cycles | 11 (`tests/hit_latency`, RTL) | same RTL |
+| cells at synthesis | about 50,000 (ceiling 100,000) | 51,757 (signoff) | 51,757 (signoff) |
+| cells placed and routed | | 62,358, 9,846 um2 (signoff) | 62,358, 9,846 um2; 11,780 resized, none added or moved (signoff) |
 | die area | at most 24,624 um2 | 24,623 um2 (signoff) | 24,623 um2 (signoff) |
-| utilization placed | 52 to 60% | 55.9% placed, 59.5% routed with taps | 55.9% (`tests/measure`) |
+| utilization placed | 52 to 60% | 55.9% (`tests/measure`), 59.5% routed with taps (signoff) | 55.9% (`tests/measure`) |
 | clk setup, func, SS | met | +3.6 ps (signoff) | +3.9 ps (signoff) |
 | clk hold, FF | met | +1.2 ps (signoff) | +2.0 ps (signoff) |
 | setup, shift, SS | met | +6.40 ns (signoff) | +6.28 ns (signoff) |
 | worst slew | 320 ps | 319.5 ps (signoff) | 319.5 ps (signoff) |
 | port registers from the mean arrival | 5% of the period or 30 ps | within 27.9 ps (signoff) | within 27.9 ps (signoff) |
-| clock insertion at SS | | 308 ps, skew 57 ps (signoff) | unchanged |
+| clock insertion at SS | | 308 ps, skew 57 ps (signoff) | unchanged (signoff) |
 | clock slew at typical | at most 60 ps | 37.5 ps (signoff) | 37.5 ps (signoff) |
-| power on the workload, TT | | 82.7 mW (signoff; macros by their typical views) | 82.6 mW (signoff) |
+| power on the workload, TT | | 82.68 mW (signoff; macros by their typical views) | 82.57 mW (signoff) |
 | leakage, TT, with the macros | | 1.226 mW (signoff) | 1.201 mW (signoff) |
-| logic cell leakage at SS, hot idle | | 522.5 uW (flow report) | 358.5 uW, 31.4% less (flow report) |
+| logic cell leakage at SS, hot idle | | 522.5 uW (`eco/vt_recovery.tcl`) | 359.1 uW, 31.3% less (`eco/vt_recovery.tcl`) |
 | static IR drop per rail | 3% | 1.75% VDD, 1.86% VSS (signoff) | 1.75%, 1.86% (signoff) |
-| routing, DRC, LVS | clean | clean (signoff) | clean; every wire of the closed block kept (signoff `frozen`) |
+| routing, DRC, LVS | clean | clean (signoff) | clean (signoff) |
 | gate-level bench, equivalence, crossings | pass | pass (signoff) | pass (signoff) |
-| RTL against the final netlist | pass | open on a fault of the command; `tests/lockstep` passes | the same |
+| RTL against the final netlist | pass | 7 of 7, 0 differences in 64 random runs (signoff); `tests/lockstep` passes | the same |
 | RTL coverage | 90% lines and branches | 100%, 99.4% (signoff) | 100%, 99.4% (signoff) |
 | mutants caught | 85% and 70% | 93.3%, 90% (signoff) | 93.3%, 90% (signoff) |
-| scan chains | 16 on clk, 1 on ring_clk | every bit of 16 x 718/719 and 1 x 100 flops shifts (`tests/scan_shift`) | the same |
-| SLVT share | at most 32% | 5.4% (`tests/measure`) | 2.2% (`tests/measure`) |
+| scan chains | 16 on clk, 1 on ring_clk | every bit of 16 x 718/719 and 1 x 100 flops shifts (`tests/scan_shift`) | the same (`tests/scan_shift`) |
+| SLVT share | at most 32% | 5.4% (`tests/measure`) | 2.3% (`tests/measure`) |
 | RVT share | at least 30% | 74.3% (`tests/measure`) | 92.0% (`tests/measure`) |
-| hand-off views | built and read back | | 55 of 55 checks of `tests/handoff` pass |
+| hand-off views | built and read back | | 55 of 55 checks of `tests/handoff` pass; its self-test fails a moved and a missing pin |
 
-The runs table and the record of each run are in `runs/`.
+The runs table and the record of each run are in `runs/`; `runs/signoff.csv`
+holds the figures that R14 recorded for both levels.
 
 ## Open
 
-- `signoff/pending` lists two rows, `scu:rtl:random` and
-  `scu_vt:rtl:random`, both faults of the command (`tool:`). The `rtl`
-  check proves every register's next state and every output equal to the
-  RTL, but its random runs report 1,392 differences at cycle 0, in the
-  partial products of MAC bands 1 to 3. The check's own RTL read merges the
-  four copies of the row register (`u_mac_array.g_band[*].band_row`) into
-  one, the netlist keeps them, and its random runs start the extra copies
-  from values of their own. On a scratch RTL with one shared row register
-  the same check passes (`runs/r12-closure.rst`). `tests/lockstep` stands
-  in: the RTL and the final netlist side by side from reset, every output
-  compared, 4 x 100,000 cycles.
-- Release 1.0 waits for one `make signoff` that builds both levels, signs
-  both off and builds the hand-off views at one commit. The ECO figures
-  above are those of R13's four-round trial. The committed script stops
-  after three rounds on the same database (359.1 uW, SLVT 2.3%).
+Nothing in sign-off. What the block hands on as limits of its evidence:
+
+- The SRAM macros have typical-only timing views and no layout in the kit.
+  Every arc that passes through a macro, the hold slack above (its path ends
+  at a feature bank macro's data pin) and the macro share of power are
+  estimates, and the SoC merges the macros' layouts into the GDS
+  (`doc/integration.rst`).
 - Four mutants survive (two in each draw); each is argued equivalent at the
   ports in `runs/f1-function-checks.rst`.
+- 1,207 SLVT and 1,661 LVT logic cells remain after the ECO, on paths
+  into the output cache and the scheduler with too little setup slack to
+  swap; `runs/r14-release.rst` sorts them by unit and slack.
+- In the shift mode OpenSTA leaves 6,270 endpoints behind the kit's clock
+  gates unconstrained, because the `ICGx1` clock arc carries a condition; the
+  signoff command times them, and the hand-off check reports the count.
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
+- `signoff run --release` (the release bars) was not run at 401db95; R14
+  ran both configurations without it.
 
 ## Layout of the repository
 
@@ -110,7 +114,7 @@ The runs table and the record of each run are in `runs/`.
 | `constraints/` | SDC for the modes `func` and `shift` (ps, fF) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings in `flow/settings.tcl`; `handoff_*.tcl` write the hand-off views |
 | `eco/` | the Vt recovery ECO on the closed database and its make rules |
-| `signoff/` | the specification's limits, the settings both levels share, one configuration for each level, and the pending list |
+| `signoff/` | the specification's limits, the settings both levels share and one configuration for each level |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
 
@@ -132,6 +136,7 @@ make eco              # the closure ECO alone: repairs on extracted parasitics, 
 make scan-shift four-state lockstep measure   # own checks on the final database
 make vt               # the Vt recovery ECO on build/scu/final.odb, into build/scu_vt (about 20 minutes)
 make vt-gds vt-checks # its GDS, and scan shift, lockstep and measure on the ECO database
+make vt-residue       # where the ECO left SLVT and LVT cells, by unit and slack (about 15 minutes)
 make handoff          # hand-off views from build/scu_vt into build/handoff (about 6 minutes)
 make handoff-check    # reads the views as an integrator and shows that a moved or missing pin fails
 make signoff          # both levels, signoff on each, their own checks and the hand-off; RECORD=1 writes runs/signoff.csv
