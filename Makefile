@@ -123,6 +123,15 @@ ci:
 	signoff run signoff/scu.toml --early $(BUILD)/4_gpl.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/4_gpl.odb
+	$(MAKE) ci-$(GRADE)
+
+# Pin places of every speed grade, taken from release 1.0's routed database
+PIN_SOURCE_DB ?= $(BUILD)/final.odb
+.PHONY: pin-places
+pin-places:
+	@mkdir -p $(LOGS)
+	@PIN_SOURCE_DB=$(PIN_SOURCE_DB) $(OPENROAD) -no_init -no_splash -exit flow/write_pin_places.tcl 2>&1 \
+	  | tee $(LOGS)/pin_places.log | grep --line-buffered -E '^pin_places: |ERROR'
 
 # Protocol models
 model:
@@ -133,3 +142,4 @@ FORCE:
 include eco/vt.mk
 include flow/handoff.mk
 include flow/backend.mk
+include grade/grade.mk

@@ -1333,6 +1333,160 @@ cells, with setup at +3.9 ps and hold at +2.0 ps. The SLVT logic cells that
 remain sit on paths with under 20 ps of slack, most of them into the output
 cache (``runs/r14-release.rst``).
 
+Speed grade 8533
+----------------
+
+The SoC's faster memory bin, LPDDR5X-8533, runs its command clock, the NoC and
+the four SCUs at 1,066.7 MHz. The 8533 grade is the same block closed with
+``clk`` at 937.5 ps: the same RTL, macros, modes, outline, pins, M7 channels
+and M8 and M9 straps as release 1.0, with its own sign-off levels
+(``scu_8533`` and ``scu_8533_vt``), limits
+(``signoff/scu_8533.limits.toml``) and hand-off views. The port budgets stay
+in absolute time (AXI 375 ps, pair stream 420 ps, ring 2 ns), so the logic
+behind every ``clk`` port loses the whole 62.5 ps. Release 1.0 is not changed
+by the grade and ``make signoff`` still builds it.
+
+Where the 62.5 ps come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table takes release 1.0's routed database from run R14 with its
+extracted SS parasitics and times it in OpenSTA with the grade's constraints
+(``grade/retime.tcl``). 410 endpoints have under 62.5 ps of setup slack at
+1 GHz, so they fail at 937.5 ps, with a worst slack of -58.9 ps and a total
+of -13.3 ns. All are ``clk`` to ``clk`` register paths: the AXI, pair stream,
+ring and reset groups keep their slack, because their budgets are absolute.
+With ideal clocks the worst slack is -35.2 ps and 282 endpoints fail, so
+about 24 ps of the worst path is clock skew and the 5% derate on the tree
+below the point where launch and capture part.
+
+The last two columns answer which endpoints flavor and flop drive reach. The
+same database was timed again with every cell of the failing paths swapped to
+SLVT and every launching flop on them to ``SDFHx4``, with wires, places and
+sizes unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 16 18
+
+   * - endpoints (unit, register)
+     - failing
+     - worst (ps)
+     - failing after swaps
+     - worst after swaps (ps)
+   * - scheduler, issue register (``issue_set``, ``issue_out_row``, bank
+       and valid bits)
+     - 36
+     - -58.9
+     - 33
+     - -29.9
+   * - output cache, dirty bits (``dirty_q``)
+     - 128
+     - -57.7
+     - 128
+     - -49.6
+   * - output cache, miss start (``miss_row``, ``wb_tag``,
+       ``victim_dirty``, ``refill_valid``, ``miss_active``, ``stage_valid``)
+     - 45
+     - -48.6
+     - 44
+     - -39.9
+   * - output cache, accumulate into the macros and the bypass register
+     - 115
+     - -46.2
+     - 7
+     - -14.5
+   * - MAC array, column sums
+     - 47
+     - -44.1
+     - 0
+     -
+   * - AXI request addresses from the configuration registers
+     - 22
+     - -42.3
+     - 0
+     -
+   * - scheduler skid, window clock gates, weights, feature cache
+     - 17
+     - -38.8
+     - 1
+     - -7.9
+
+The first three groups are the paths through the output tag compare of cycle
+4 (see *Window and pick*): the issue register launches the 7-bit index
+decode, the 128-way select of the tag, valid and dirty flops and the 17-bit
+compare, and ``hit`` then fans out to about 220 register enables, 128 of
+them the dirty bits. The pick into the issue register shares the issue
+register, so the two cycles cannot lend each other time. On R14's wires
+flavor and flop drive leave them 26 to 50 ps short. The dirty path
+(``issue_out_row[5]`` to ``dirty_q[78]``) shows why: 17 of its 25 cells
+are SLVT already, nine of them are buffers that carry ``hit`` and the
+decoded index across the tag array (about 270 ps), and one OA222 of the
+select drives a long wire in 102 ps. What remains there is wire and fan-out,
+which sizing, buffering and the placement of the select must recover.
+
+The other groups are within reach of flavor and flop drive alone: the
+accumulate, the MAC array's column adders (a carry chain of RVT OA211
+cells), the AXI address registers and the rest.
+
+Means
+~~~~~
+
+The grade uses the means below, cheapest first, and judges each at placement
+and global route before a route is started.
+
+* Flavor. Synthesis and every repair may use all three flavors, and the
+  product allows 32% SLVT, against the 5.4% that the 1 GHz block used.
+  Repair's Vt swaps come first because they change no wire.
+* Flop flavor and drive. Repair may give a tight path an LVT scan flop
+  (``SDFH*_ASAP7_75t_L``) and a stronger drive. The worst pick path starts at
+  an RVT ``SDFHx1`` with 148 ps from clock to QN into eight loads at 153 ps
+  of slew. Faster flops shorten hold paths, so hold at FF is repaired and
+  signed off again.
+* Sizing and buffering with margins. Repair keeps a 20 ps setup margin from
+  placement on, and the slew and capacitance margins of the 1 GHz flow
+  (15% at global route, 10% in the closure ECO) stay, because the 1 GHz block
+  closed at 319.5 of 320 ps on the ``SE`` pins of the output tag clock gates.
+* Placement. The output tags, valid and dirty flops spread over 93 x 23 um
+  at the south edge between the feature banks and the output macros, and the
+  select and compare logic with them. The macros keep their places, because
+  the pin file fixes the slot and the channels that release 1.0 routed.
+* Clock skew. The tree is built as at 1 GHz, and every leaf whose registers
+  arrive more than 35 ps before the late end is delayed to the window. The
+  five ``BUFx12f`` delay buffers at the root of the register tree (about
+  90 ps at SS) are the tree builder's balance of the ungated registers
+  against the gated ones, whose branch adds the ICG and two more buffer
+  levels. The window entries, the output tags and the configuration
+  registers sit behind clock gates and talk to ungated registers every cycle,
+  so the grade keeps them: without them those paths would see about 90 ps of
+  skew. They lie on the common part of every path between two ungated
+  registers, where the derate cancels.
+* RTL. The grade starts from the frozen RTL and changes it only if the
+  grade's own timing reports show a path that the means above cannot close.
+  The candidate is the fan-out of ``hit`` into the dirty bits: the dirty bit
+  could be set one cycle later from a registered hit and index, with a
+  one-entry bypass into the lookup, which keeps the hit latency at 11 cycles
+  and the results and AXI traffic as they are.
+
+How the grade is built
+~~~~~~~~~~~~~~~~~~~~~~
+
+``grade/8533.patch`` holds every difference from the release 1.0 tree, and
+``make 8533-TARGET`` copies the tree into ``build/8533``, applies the patch
+and runs ``make TARGET`` there. The patch changes:
+
+* ``constraints/scu_func.sdc``: the ``clk`` period, the scan ports' half
+  period (468.75 ps) and the one-period bounds on the reset and ring crossings
+  (937.5 ps). Nothing else in the constraints differs.
+* ``flow/settings.tcl``: the synthesis delay targets (840 ps, and 500 ps for
+  the output cache), the 20 ps setup margin and the LVT scan flops.
+* ``flow/floorplan.tcl`` and ``flow/global_place.tcl``: the pins are placed
+  from ``flow/pin_places.tcl``, written by ``flow/write_pin_places.tcl`` from
+  release 1.0's routed database, and are not placed again after global
+  placement.
+
+The shift mode, the power grid, the clock tree, routing, the closure ECO and
+the Vt recovery ECO run the 1 GHz scripts as they are.
+
 Area
 ----
 

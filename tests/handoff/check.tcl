@@ -150,6 +150,31 @@ proc budget_ports {patterns ports} {
   return $found
 }
 
+# List a macro's pins by name: direction, use and shapes
+proc master_pins {master} {
+  set pins [dict create]
+  foreach mterm [$master getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set pins [$mterm getName] [list [$mterm getIoType] [$mterm getSigType] $shapes]
+  }
+  return $pins
+}
+
+# Describe a pin's shapes in microns
+proc shapes_text {shapes} {
+  if {[llength $shapes] != 1} {
+    return "[llength $shapes] shapes"
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [lindex $shapes 0] layer x0 y0 x1 y1
+  return "on $layer at [lmap value [list $x0 $y0 $x1 $y1] {format %.3f [expr {double($value) / $dbu}]}]"
+}
+
 switch $step {
   abstract {
     # Read the abstract over the kit's technology
@@ -173,19 +198,12 @@ switch $step {
       [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [expr {double($frozen_width) / $dbu}] [expr {double($frozen_height) / $dbu}]]
 
     # List the pins
-    set pins {}
+    set pins [master_pins $master]
     set pin_rows {}
-    foreach mterm [$master getMTerms] {
-      set name [$mterm getName]
-      set shapes {}
-      foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-      dict set pins $name [list [$mterm getIoType] [$mterm getSigType] $shapes]
+    dict for {name pin} $pins {
+      lassign $pin direction sig_type shapes
       foreach shape $shapes {
-        lappend pin_rows [list $name [$mterm getIoType] [$mterm getSigType] {*}$shape]
+        lappend pin_rows [list $name $direction $sig_type {*}$shape]
       }
     }
     write_table pins.tsv $pin_rows
@@ -330,6 +348,69 @@ switch $step {
       }
       verdict [expr {![llength $open]}] "$name obstructed over the die[expr {$name eq $top_layer ? " outside the channels" : ""}][expr {[llength $open] ? ", open from $open" : ""}]"
     }
+  }
+
+  reference {
+    # Read the abstract and the reference beside it. The reference is copied under another name,
+    # because read_lef names its library after the file and both files are usually scu.lef.
+    set reference_lef $::env(CHECK_REFERENCE_LEF)
+    read_lef $tech_lef
+    if {![file isfile $reference_lef]} {
+      verdict 0 "reference abstract $reference_lef does not exist"
+      exit 1
+    }
+    file copy -force $reference_lef $out/reference.lef
+    read_lef $views/scu.lef
+    if {![read_view "reference abstract $reference_lef" {read_lef $out/reference.lef}]} {
+      exit 1
+    }
+    set masters {}
+    foreach lib_name {scu reference} {
+      set lib [[ord::get_db] findLib $lib_name]
+      set master [expr {$lib eq "NULL" ? "NULL" : [$lib findMaster scu]}]
+      if {$master eq "NULL"} {
+        verdict 0 "$lib_name.lef holds no macro scu"
+        exit 1
+      }
+      lappend masters $master
+    }
+    lassign $masters checked reference
+
+    # Compare the size and origin
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set outlines [lmap master $masters {
+      lmap value [list [$master getWidth] [$master getHeight] {*}[$master getOrigin]] {format %.3f [expr {double($value) / $dbu}]}
+    }]
+    verdict [expr {[lindex $outlines 0] eq [lindex $outlines 1]}] [format "SIZE %s x %s um at ORIGIN %s %s, the reference %s x %s um at %s %s" \
+      {*}[lindex $outlines 0] {*}[lindex $outlines 1]]
+
+    # Compare each pin's direction, use, layer and rectangles
+    set checked_pins [master_pins $checked]
+    set reference_pins [master_pins $reference]
+    set faults {}
+    set compared 0
+    dict for {name pin} $reference_pins {
+      if {![dict exists $checked_pins $name]} {
+        lappend faults "$name missing"
+        continue
+      }
+      incr compared
+      lassign $pin direction sig_type shapes
+      lassign [dict get $checked_pins $name] checked_direction checked_sig_type checked_shapes
+      if {$checked_direction ne $direction || $checked_sig_type ne $sig_type} {
+        lappend faults "$name is $checked_direction $checked_sig_type, the reference $direction $sig_type"
+      }
+      if {[lsort $checked_shapes] ne [lsort $shapes]} {
+        lappend faults "$name [shapes_text $checked_shapes], the reference [shapes_text $shapes]"
+      }
+    }
+    dict for {name pin} $checked_pins {
+      if {![dict exists $reference_pins $name]} {
+        lappend faults "$name not in the reference"
+      }
+    }
+    verdict [expr {![llength $faults] && $compared > 0}] \
+      "$compared of [dict size $reference_pins] reference pins compared on direction, use, layer and rectangle[expr {[llength $faults] ? ", [llength $faults] faults: [join [lrange $faults 0 4] {; }]" : ""}]"
   }
 
   netlist {

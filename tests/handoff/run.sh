@@ -12,6 +12,8 @@ views=${1:-build/handoff}
 build=${BUILD_DIR:-build/handoff-check}
 openroad=${OPENROAD:-openroad}
 klayout_python=${PYTHON_EXE:-python3}
+limits=${HANDOFF_LIMITS:-signoff/scu.limits.toml}
+reference_lef=${HANDOFF_REFERENCE_LEF:-}
 cd "$root"
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
@@ -44,6 +46,7 @@ run_step() {
 
 check_step() {
   env CHECK_STEP="$1" CHECK_VIEWS="$views" CHECK_OUT="$out" CHECK_CORNER="$2" CHECK_MODE="$2" \
+    CHECK_REFERENCE_LEF="$reference_lef" \
     "$openroad" -no_init -no_splash -exit "$here/check.tcl" < /dev/null
 }
 
@@ -63,8 +66,8 @@ check_views() {
   done
 
   # Take the clocks and port budgets of the functional mode from the specification's limits
-  run_step "reading the budgets in signoff/scu.limits.toml" "$out/budgets.log" \
-    python3 - signoff/scu.limits.toml "$out/budgets.tcl" <<'PYTHON'
+  run_step "reading the budgets in $limits" "$out/budgets.log" \
+    python3 - "$limits" "$out/budgets.tcl" <<'PYTHON'
 import sys
 import tomllib
 
@@ -89,6 +92,9 @@ print("handoff-check: budgets step finished")
 PYTHON
 
   run_step "reading the abstract" "$out/abstract.log" check_step abstract
+  if [ -n "$reference_lef" ]; then
+    run_step "comparing the abstract with $reference_lef" "$out/reference.log" check_step reference
+  fi
   run_step "comparing the abstract with the GDS" "$out/gds.log" "$klayout_python" "$here/gds.py" "$views" "$out" < /dev/null
   for mode in func shift; do
     run_step "reading scu_$mode.sdc against the netlist" "$out/sdc_$mode.log" check_step sdc "$mode"
@@ -161,6 +167,15 @@ grep -v '^#' "$faults" | while IFS='	' read -r fault pin; do
     exit 1
   fi
   echo "handoff-check: PASS self-test: the $fault pin $pin fails the check"
+
+  # Show that the comparison with the reference fails on the pin too
+  if [ -n "$reference_lef" ]; then
+    if ! grep '^handoff-check: FAIL' "$case_dir/reference.log" | grep -qF "$pin"; then
+      echo "handoff-check: FAIL self-test: the comparison with $reference_lef misses the $fault pin $pin"
+      exit 1
+    fi
+    echo "handoff-check: PASS self-test: the $fault pin $pin fails the comparison with $reference_lef"
+  fi
 done || status=1
 if [ "$status" -eq 0 ]; then
   echo "handoff-check: self-test passed"

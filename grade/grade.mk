@@ -1,0 +1,59 @@
+# Speed grade 8533
+
+# The grade is the release 1.0 tree with the grade's patch, copied into a folder of its own and built
+# there by the same Makefile and scripts. Release 1.0's own files are never edited for the grade.
+GRADE := 8533
+GRADE_TREE := build/$(GRADE)
+GRADE_PATCH := grade/$(GRADE).patch
+GRADE_SIGNOFF_OUT := build/signoff
+GRADE_LEVELS := scu_$(GRADE) scu_$(GRADE)_vt
+
+# Views that the grade's hand-off check compares its pins with
+REFERENCE_LEF ?= build/handoff/scu.lef
+
+.PHONY: grade-tree signoff-$(GRADE) ci-$(GRADE)
+
+# Copy the sources and apply the patch. Each stage of the copy records its inputs' content, so a
+# fresh copy reruns only the stages whose inputs changed.
+grade-tree:
+	@mkdir -p $(GRADE_TREE)
+	@rsync -a --delete --exclude=/build --exclude=/.git --exclude=/.ci --exclude=/doc --exclude=/runs \
+	  --exclude=/model ./ $(GRADE_TREE)/
+	@patch --quiet --forward -p1 -d $(GRADE_TREE) < $(GRADE_PATCH) \
+	  || { echo "make: $(GRADE_PATCH) does not apply"; exit 1; }
+	@echo "make: $(GRADE_TREE) holds the sources with $(GRADE_PATCH)"
+
+# Run any target of the Makefile in the grade's tree, e.g. make 8533-place or make 8533-gds
+$(GRADE)-%: grade-tree
+	$(MAKE) -C $(GRADE_TREE) $*
+
+# CI: the grade's flow through global placement and its early sign-off
+ci-$(GRADE): grade-tree
+	@echo "ci: grade $(GRADE), flow through global placement"
+	$(MAKE) -C $(GRADE_TREE) ci-flow
+	@echo "ci: grade $(GRADE), early sign-off on the placed database"
+	signoff run signoff/scu_$(GRADE).toml --early $(GRADE_TREE)/build/scu/4_gpl.odb -j $(SIGNOFF_JOBS) \
+	  --out $(CI_OUT)/early_$(GRADE)
+
+# Sign-off of the grade: both levels to GDS, the signoff command on each, their own checks, then the
+# hand-off views, checked against the grade's limits and release 1.0's pins
+signoff-$(GRADE): grade-tree
+	$(MAKE) -C $(GRADE_TREE) build/scu/final.gds build/scu/final.v \
+	  build/scu_vt/final.gds build/scu_vt/final.v
+	@mkdir -p $(GRADE_TREE)/build/scu/logs; status=0; start=$$(date +%s); \
+	pids=""; \
+	for level in $(GRADE_LEVELS); do \
+	  echo "make: signoff run signoff/$$level.toml"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(GRADE_SIGNOFF_OUT)/$$level \
+	    $(if $(RECORD),--record) $(if $(RELEASE),--release) > $(GRADE_TREE)/build/scu/logs/signoff_$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	  sleep 60; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(GRADE_LEVELS); do tail -n 1 $(GRADE_TREE)/build/scu/logs/signoff_$$level.log; done; \
+	echo "make: signoff took $$(( $$(date +%s) - start )) s" | tee -a $(GRADE_TREE)/build/scu/logs/times.txt; \
+	$(MAKE) -C $(GRADE_TREE) backend-checks || status=1; \
+	$(MAKE) -C $(GRADE_TREE) vt-checks || status=1; \
+	HANDOFF_LIMITS=signoff/scu_$(GRADE).limits.toml HANDOFF_REFERENCE_LEF=$(abspath $(REFERENCE_LEF)) \
+	  $(MAKE) -C $(GRADE_TREE) handoff handoff-check || status=1; \
+	exit $$status

@@ -1,0 +1,26 @@
+# Surfbird-SCU sign-off settings of the 8533 speed grade, closed block and Vt recovery ECO
+include = ["signoff/scu.shared.toml"]
+design = "design_8533.json"
+patience = 4
+
+[[mode]]
+name = "func"
+sdc = ["build/8533/constraints/scu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scu_shift.sdc"]
+
+# Scan ports in functional mode, where scan_en is held low: the ring chain has half its
+# period outside, the core chains half of theirs
+[[timing.port]]
+name = ["scan_in[16]", "scan_out[16]"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.46875]
+output_ns = [0.0, 0.46875]
