@@ -1441,7 +1441,10 @@ and global route before a route is started.
   (``SDFH*_ASAP7_75t_L``) and a stronger drive. The worst pick path starts at
   an RVT ``SDFHx1`` with 148 ps from clock to QN into eight loads at 153 ps
   of slew. Faster flops shorten hold paths, so hold at FF is repaired and
-  signed off again.
+  signed off again. Repair keeps a 25 ps hold margin at the tree and at
+  global route, against 15 ps at 1 GHz, because hold fell by 10 ps from
+  global to detailed route in R14 and a hold repair in the closure ECO would
+  mean routing the block again.
 * Sizing and buffering with margins. Repair keeps a 20 ps setup margin from
   placement on, and the slew and capacitance margins of the 1 GHz flow
   (15% at global route, 10% in the closure ECO) stay, because the 1 GHz block
@@ -1478,7 +1481,8 @@ and runs ``make TARGET`` there. The patch changes:
   period (468.75 ps) and the one-period bounds on the reset and ring crossings
   (937.5 ps). Nothing else in the constraints differs.
 * ``flow/settings.tcl``: the synthesis delay targets (840 ps, and 500 ps for
-  the output cache), the 20 ps setup margin and the LVT scan flops.
+  the output cache), the 20 ps setup and 25 ps hold margins and the LVT scan
+  flops.
 * ``flow/floorplan.tcl`` and ``flow/global_place.tcl``: the pins are placed
   from ``flow/pin_places.tcl``, written by ``flow/write_pin_places.tcl`` from
   release 1.0's routed database, and are not placed again after global
