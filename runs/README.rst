@@ -145,6 +145,15 @@ uncertainty. Figures from the signoff command are marked as such.
      - 0
      - 0 router markers, 0 DRC markers
      - 9,846 cells
+   * - `R15 <r15-grade-trial.rst>`_
+     - 60a8448 (scratch, pins by the placer), grade 8533
+     - global route
+     - -51.8
+     - -86
+     - +11.9
+     - 0
+     - not run
+     - 9,991 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group
