@@ -1463,6 +1463,17 @@ and global route before a route is started.
   so the grade keeps them: without them those paths would see about 90 ps of
   skew. They lie on the common part of every path between two ungated
   registers, where the derate cancels.
+* Useful skew. R16 reached -26.5 ps at global route, and timed again from
+  its database every failing endpoint was in the output tag compare group
+  (88 dirty bits, worst -23.0 ps, then ``miss_row``, the issue register's set
+  and bank, ``wb_tag`` and ``victim_dirty``). The issue register that launches the compare is clocked
+  about 56 ps after the dirty bits, partly through a balancing buffer of its
+  own leaf. The paths that these endpoint registers launch had 39 to 443 ps
+  to spare and hold at their data pins 34 to 52 ps, so the grade clocks them
+  later: the dirty bits behind two tree buffers (about 40 ps at SS), the
+  others behind one. The list is ``useful_skew_registers`` in the grade's
+  settings. No port register is on it, so the port budgets still count from
+  the mean arrival of the same registers.
 * RTL. The grade starts from the frozen RTL and changes it only if the
   grade's own timing reports show a path that the means above cannot close.
   The candidate is the fan-out of ``hit`` into the dirty bits: the dirty bit
@@ -1488,8 +1499,17 @@ and runs ``make TARGET`` there. The patch changes:
   release 1.0's routed database, and are not placed again after global
   placement.
 
-The shift mode, the power grid, the clock tree, routing, the closure ECO and
-the Vt recovery ECO run the 1 GHz scripts as they are.
+* ``flow/cts.tcl``: after the leaves are balanced, the registers of
+  ``useful_skew_registers`` move behind chains of tree buffers on their leaf
+  nets, before the scan chains are reordered by leaf.
+* ``flow/eco.tcl``: where hold at FF is under 5 ps after the route, the
+  closure ECO first swaps one cell of each failing hold path to the next
+  slower flavor, the cell with the most setup slack and at least 30 ps of it,
+  and undoes a round that costs setup. Only what is left goes to
+  ``repair_timing -hold``, whose buffers mean routing the block again.
+
+The shift mode, the power grid, routing and the Vt recovery ECO run the
+1 GHz scripts as they are.
 
 Area
 ----
