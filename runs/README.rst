@@ -154,6 +154,24 @@ uncertainty. Figures from the signoff command are marked as such.
      - 0
      - not run
      - 9,991 cells
+   * - `R16 <r16-grade-first-run.rst>`_
+     - 44a8910, grade 8533, clean clone
+     - global route, stopped in detailed route
+     - -26.5
+     - -1,796
+     - +18.4
+     - 0
+     - not run
+     - 10,403 cells
+   * - R17 (in the R16 record)
+     - 3052cbd settings (scratch, from R16's scan database, 6 threads), grade 8533
+     - global route
+     - -13.9
+     - -254
+     - +19.8
+     - 0
+     - not run
+     - 10,420 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group

@@ -102,6 +102,23 @@ Nothing in sign-off. What the block hands on as limits of its evidence:
 - `signoff run --release` (the release bars) was not run at 401db95; R14
   ran both configurations without it.
 
+## Speed grade 8533
+
+The SoC's LPDDR5X-8533 bin runs `clk` at 937.5 ps. The grade is the same
+RTL, macros, modes, outline and pins as release 1.0, closed at the faster
+clock with its own levels `scu_8533` and `scu_8533_vt` and limits
+`signoff/scu_8533.limits.toml`. `doc/spec.rst` (Speed grade 8533) derives
+where the 62.5 ps come from and lists the means; `grade/8533.patch` holds
+every difference from the release 1.0 tree.
+
+**The grade is not signed off yet.** R15 and R17 were trials to global route
+and R16 a first run that was stopped in detailed route after a 26.5 ps miss
+at global route (`runs/`). R18, from a clean clone of 3052cbd, is the first
+run of the grade to GDS and sign-off.
+
+Release 1.0's sign-off stands: none of the 41 source files that its stages
+read (their hashes in R14's input records) has changed since 401db95.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -114,7 +131,8 @@ Nothing in sign-off. What the block hands on as limits of its evidence:
 | `constraints/` | SDC for the modes `func` and `shift` (ps, fF) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings in `flow/settings.tcl`; `handoff_*.tcl` write the hand-off views |
 | `eco/` | the Vt recovery ECO on the closed database and its make rules |
-| `signoff/` | the specification's limits, the settings both levels share and one configuration for each level |
+| `grade/` | the 8533 speed grade: its patch on the release 1.0 tree, its make rules and the re-timing script |
+| `signoff/` | the specification's limits of each grade, the settings that the levels share and one configuration for each level |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
 
@@ -123,7 +141,8 @@ Nothing in sign-off. What the block hands on as limits of its evidence:
 The project needs the `signoff` command (the sign-off; only `SIGNOFF PASS`
 counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator 5,
 Icarus Verilog, KLayout, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`,
-Python 3 with pytest, and Rumur for `make model`.
+Python 3 with pytest, rsync and patch for the speed grade's tree, and Rumur
+for `make model`.
 
 ## Use
 
@@ -140,6 +159,18 @@ make vt-residue       # where the ECO left SLVT and LVT cells, by unit and slack
 make handoff          # hand-off views from build/scu_vt into build/handoff (about 6 minutes)
 make handoff-check    # reads the views as an integrator and shows that a moved or missing pin fails
 make signoff          # both levels, signoff on each, their own checks and the hand-off; RECORD=1 writes runs/signoff.csv
+make pin-places       # flow/pin_places.tcl from release 1.0's routed database build/scu/final.odb
+```
+
+The 8533 speed grade is the same tree with `grade/8533.patch` applied, built
+in `build/8533`. Any target above runs there as `make 8533-TARGET`:
+
+```
+make 8533-place       # the grade through detailed placement, build/8533/build/scu/5_place.odb
+make 8533-gds         # the grade's closed block to GDS
+make signoff-8533     # both levels of the grade, signoff on each (RELEASE=1 adds --release), own checks,
+                      # hand-off views and their check against release 1.0's pins (REFERENCE_LEF, by
+                      # default build/handoff/scu.lef)
 ```
 
 The test command, which CI runs through `.ci/run`:
@@ -151,4 +182,5 @@ make ci
 It runs `signoff run signoff/scu.toml --only lock,design,bench,coverage,mutants`,
 the reference model tests, the ring-chain, hit-latency and four-state tests, the flow
 through global placement, `signoff run --early` on the placed database and
-the floorplan target check.
+the floorplan target check, then the 8533 grade's flow through global
+placement and `signoff run signoff/scu_8533.toml --early` on it.
