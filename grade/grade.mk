@@ -8,10 +8,13 @@ GRADE_PATCH := grade/$(GRADE).patch
 GRADE_SIGNOFF_OUT := build/signoff
 GRADE_LEVELS := scu_$(GRADE) scu_$(GRADE)_vt
 
-# Views that the grade's hand-off check compares its pins with
-REFERENCE_LEF ?= build/handoff/scu.lef
+# Release 1.0's pins, which the grade's hand-off check compares its abstract with. By default they
+# come from release 1.0's own flow through global placement, where its pins are placed, written out
+# by the hand-off abstract script. REFERENCE_LEF may name release 1.0's hand-off abstract instead.
+REFERENCE := build/reference
+REFERENCE_LEF ?= $(REFERENCE)/scu.lef
 
-.PHONY: grade-tree signoff-$(GRADE) ci-$(GRADE)
+.PHONY: grade-tree signoff-$(GRADE) ci-$(GRADE) reference-lef
 
 # Copy the sources and apply the patch. Each stage of the copy records its inputs' content, so a
 # fresh copy reruns only the stages whose inputs changed.
@@ -35,12 +38,24 @@ ci-$(GRADE): grade-tree
 	signoff run signoff/scu_$(GRADE).toml --early $(GRADE_TREE)/build/scu/4_gpl.odb -j $(SIGNOFF_JOBS) \
 	  --out $(CI_OUT)/early_$(GRADE)
 
+# Release 1.0's abstract pins from its placed database (pins stay where global placement put them)
+reference-lef: $(BUILD)/4_gpl.odb
+	@mkdir -p $(REFERENCE)/source
+	@ln -sf $(abspath $(BUILD)/4_gpl.odb) $(REFERENCE)/source/final.odb
+	$(MAKE) HANDOFF=$(REFERENCE) HANDOFF_SOURCE=$(REFERENCE)/source $(REFERENCE)/scu.lef
+
 # Sign-off of the grade: both levels to GDS, the signoff command on each, their own checks, then the
-# hand-off views, checked against the grade's limits and release 1.0's pins
+# hand-off views, checked against the grade's limits and release 1.0's pins. Release 1.0's pins are
+# built beside the grade's synthesis and floorplan, at the flow's pinned thread count.
 signoff-$(GRADE): grade-tree
+	@mkdir -p build; ref_pid=""; \
+	if [ "$(REFERENCE_LEF)" = "$(REFERENCE)/scu.lef" ]; then \
+	  echo "make: release 1.0's pins through global placement, log build/reference.log"; \
+	  $(MAKE) reference-lef > build/reference.log 2>&1 & ref_pid=$$!; \
+	fi; \
 	$(MAKE) -C $(GRADE_TREE) build/scu/final.gds build/scu/final.v \
-	  build/scu_vt/final.gds build/scu_vt/final.v
-	@mkdir -p $(GRADE_TREE)/build/scu/logs; status=0; start=$$(date +%s); \
+	  build/scu_vt/final.gds build/scu_vt/final.v || { [ -z "$$ref_pid" ] || wait $$ref_pid; exit 1; }; \
+	mkdir -p $(GRADE_TREE)/build/scu/logs; status=0; start=$$(date +%s); \
 	pids=""; \
 	for level in $(GRADE_LEVELS); do \
 	  echo "make: signoff run signoff/$$level.toml"; \
@@ -54,6 +69,9 @@ signoff-$(GRADE): grade-tree
 	echo "make: signoff took $$(( $$(date +%s) - start )) s" | tee -a $(GRADE_TREE)/build/scu/logs/times.txt; \
 	$(MAKE) -C $(GRADE_TREE) backend-checks || status=1; \
 	$(MAKE) -C $(GRADE_TREE) vt-checks || status=1; \
+	if [ -n "$$ref_pid" ]; then \
+	  wait $$ref_pid || { echo "make: release 1.0's pins failed, see build/reference.log"; status=1; }; \
+	fi; \
 	HANDOFF_LIMITS=signoff/scu_$(GRADE).limits.toml HANDOFF_REFERENCE_LEF=$(abspath $(REFERENCE_LEF)) \
 	  $(MAKE) -C $(GRADE_TREE) handoff handoff-check || status=1; \
 	exit $$status

@@ -170,7 +170,9 @@ make 8533-place       # the grade through detailed placement, build/8533/build/s
 make 8533-gds         # the grade's closed block to GDS
 make signoff-8533     # both levels of the grade, signoff on each (RELEASE=1 adds --release), own checks,
                       # hand-off views and their check against release 1.0's pins (REFERENCE_LEF, by
-                      # default build/handoff/scu.lef)
+                      # default build/reference/scu.lef, written by release 1.0's flow through
+                      # global placement beside the grade's run)
+make reference-lef    # release 1.0's pins alone, build/reference/scu.lef
 ```
 
 The test command, which CI runs through `.ci/run`:
