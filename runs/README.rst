@@ -172,6 +172,24 @@ uncertainty. Figures from the signoff command are marked as such.
      - 0
      - not run
      - 10,420 cells
+   * - R18 (in the R19 record)
+     - 3052cbd, grade 8533, clean clone
+     - global route (equal to R17's), stopped in detailed route when the machine was shut down; nothing kept
+     - -13.9
+     - -254
+     - +19.8
+     - 0
+     - not run
+     - 10,420 cells
+   * - `R20 <r20-grade-skew-trial.rst>`_
+     - 3e01e50 with a second skew buffer on two groups (scratch, from R19's scan database, 6 threads), grade 8533
+     - global route
+     - -35.4
+     - -195
+     - +20.5
+     - 0
+     - not run
+     - 10,424 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group
