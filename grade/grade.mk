@@ -46,7 +46,10 @@ reference-lef: $(BUILD)/4_gpl.odb
 
 # Sign-off of the grade: both levels to GDS, the signoff command on each, their own checks, then the
 # hand-off views, checked against the grade's limits and release 1.0's pins. Release 1.0's pins are
-# built beside the grade's synthesis and floorplan, at the flow's pinned thread count.
+# built beside the grade's synthesis and floorplan, at the flow's pinned thread count. The signoff
+# command writes the record in a run of its own (it stops with SIGNOFF ERROR on --record with
+# --release), so RECORD=1 RELEASE=1 signs both levels off twice: first with --record, which writes
+# runs/signoff.csv, then with --release, which compares the figures with that record.
 signoff-$(GRADE): grade-tree
 	@mkdir -p build; ref_pid=""; \
 	if [ "$(REFERENCE_LEF)" = "$(REFERENCE)/scu.lef" ]; then \
@@ -56,16 +59,18 @@ signoff-$(GRADE): grade-tree
 	$(MAKE) -C $(GRADE_TREE) build/scu/final.gds build/scu/final.v \
 	  build/scu_vt/final.gds build/scu_vt/final.v || { [ -z "$$ref_pid" ] || wait $$ref_pid; exit 1; }; \
 	mkdir -p $(GRADE_TREE)/build/scu/logs; status=0; start=$$(date +%s); \
-	pids=""; \
-	for level in $(GRADE_LEVELS); do \
-	  echo "make: signoff run signoff/$$level.toml"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(GRADE_SIGNOFF_OUT)/$$level \
-	    $(if $(RECORD),--record) $(if $(RELEASE),--release) > $(GRADE_TREE)/build/scu/logs/signoff_$$level.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	  sleep 60; \
+	for pass in $(or $(strip $(if $(RECORD),record) $(if $(RELEASE),release)),plain); do \
+	  flag=$$([ $$pass = plain ] || echo --$$pass); pids=""; \
+	  for level in $(GRADE_LEVELS); do \
+	    echo "make: signoff run signoff/$$level.toml $$flag"; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(GRADE_SIGNOFF_OUT)/$$level $$flag \
+	      > $(GRADE_TREE)/build/scu/logs/signoff_$${level}_$$pass.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	    sleep 60; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for level in $(GRADE_LEVELS); do tail -n 1 $(GRADE_TREE)/build/scu/logs/signoff_$${level}_$$pass.log; done; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(GRADE_LEVELS); do tail -n 1 $(GRADE_TREE)/build/scu/logs/signoff_$$level.log; done; \
 	echo "make: signoff took $$(( $$(date +%s) - start )) s" | tee -a $(GRADE_TREE)/build/scu/logs/times.txt; \
 	$(MAKE) -C $(GRADE_TREE) backend-checks || status=1; \
 	$(MAKE) -C $(GRADE_TREE) vt-checks || status=1; \
