@@ -22,6 +22,84 @@ drop, clock arrivals and port skew. A figure that
 rests on the typical-only views of the SRAM macros, or on the macro powers
 that the specification assumes, is marked as an estimate.
 
+Speed grades
+------------
+
+The block comes in two speed grades, which differ in the ``clk`` period
+alone: the same RTL, macros, modes, outline, pins, M7 channels and M8 and M9
+straps. Take the views of the grade that matches the SoC's memory bin. The
+rest of this document gives the figures of the 1 GHz grade unless a section
+names the 8533 grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk`` period
+     - release
+     - views
+     - built by
+   * - 1 GHz (LPDDR5X-8000)
+     - 1,000 ps
+     - 1.0, commit 401db95, run R14
+     - ``build/handoff/``
+     - ``make handoff``
+   * - 8533 (LPDDR5X-8533)
+     - 937.5 ps
+     - 1.1, commit 3e01e50, run R19
+     - ``build/8533/build/handoff/``
+     - ``make 8533-handoff``
+
+Both grades name their views alike (``scu.lef``, ``scu_func.sdc`` and so
+on), so keep them apart by folder. The hand-off check of the 8533 grade
+compares its abstract with release 1.0's and fails on any difference in the
+outline or in a pin's name, direction, use, layer or rectangle, so one slot
+takes either grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - view or figure
+     - 1 GHz grade (R14)
+     - 8533 grade (R19)
+   * - ``clk`` period in ``scu_func.sdc``
+     - 1,000 ps
+     - 937.5 ps; scan port budgets 468.75 ps and the ``set_max_delay`` values 937.5 ps follow from it. Every other line is the same.
+   * - ``scu_shift.sdc``
+     - 10 ns shift clock
+     - the same
+   * - Liberty ``scu_ss.lib``, ``scu_ff.lib``
+     - the 1 GHz block's arcs
+     - the grade's own arcs: write them from the grade's folder, never mix the two
+   * - outline, pins, M7 channels, M8 and M9 straps
+     - release 1.0
+     - equal to release 1.0 (888 of 888 pins compared by ``tests/handoff``)
+   * - setup, func, SS (signoff)
+     - +3.6 ps closed, +3.9 ps after the Vt ECO
+     - +9.5 ps closed, +5.2 ps after the Vt ECO
+   * - hold, FF (signoff)
+     - +1.2 ps, +2.0 ps
+     - +15.1 ps, +15.0 ps
+   * - power on the workload, TT (signoff)
+     - 82.68 mW, 82.57 mW
+     - 88.38 mW, 88.24 mW
+   * - macro powers for IR drop
+     - 3.0, 3.0 and 2.0 mW
+     - 3.2, 3.2 and 2.14 mW (scaled by the clock)
+   * - static IR drop, VDD and VSS (signoff)
+     - 1.75%, 1.86%
+     - 1.86%, 1.98%
+   * - Vt mix after the Vt ECO, SLVT / LVT / RVT (``tests/measure``)
+     - 2.3% / 5.7% / 92.0%
+     - 2.2% / 6.6% / 91.2%
+   * - logic leakage at SS, hot idle, before and after the Vt ECO
+     - 522.5 and 359.1 uW
+     - 685.2 and 420.9 uW
+   * - cells placed and routed, cell area
+     - 62,358, 9,846 um2
+     - 69,687, 10,420 um2
+
 Outline and pins
 ----------------
 

@@ -181,6 +181,15 @@ uncertainty. Figures from the signoff command are marked as such.
      - 0
      - not run
      - 10,420 cells
+   * - `R19 <r19-grade-release.rst>`_
+     - 3e01e50 (release 1.1; sign-off passes by 1301b01's target), grade 8533, clean clone
+     - both levels to GDS and signed off with --release, own checks and hand-off views
+     - +9.5 closed, +5.2 after the Vt ECO (signoff)
+     - 0
+     - +15.1 closed, +15.0 after the Vt ECO (signoff)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 10,420 cells
    * - `R20 <r20-grade-skew-trial.rst>`_
      - 3e01e50 with a second skew buffer on two groups (scratch, from R19's scan database, 6 threads), grade 8533
      - global route
@@ -200,7 +209,8 @@ uncertainty. Figures from the signoff command are marked as such.
      - n/a
      - n/a
 
-``scu_final.png`` is the routed block of R12 (the same as R11's and R14's),
+``scu_8533_vt.png`` is the 8533 grade's routed block of R19 after its Vt
+recovery ECO. ``scu_final.png`` is the routed block of R12 (the same as R11's and R14's),
 ``scu_vt.png`` the same block after the Vt recovery ECO of R14, and
 ``scu_place.png`` the placed
 block of R5 (blue RVT, orange LVT, red SLVT, grey macros, green hatching the

@@ -14,6 +14,36 @@ scu,setup_slack_ns,0.003633
 scu,synth_cells,51757
 scu,timed_endpoints,48836
 scu,wire_length_um,446754
+scu_8533,bench_cycles,3210
+scu_8533,bench_hit_pairs_per_kcycle,1000
+scu_8533,cell_area_um2,10419.6
+scu_8533,core_area_um2,23936.6
+scu_8533,die_area_um2,24623.4
+scu_8533,excepted_endpoints,786
+scu_8533,exceptions,18
+scu_8533,hold_slack_ns,0.015106
+scu_8533,max_delays_ns,10.9375
+scu_8533,period_ns,0.9375
+scu_8533,power_mw,88.3786
+scu_8533,setup_slack_ns,0.009547
+scu_8533,synth_cells,51757
+scu_8533,timed_endpoints,48836
+scu_8533,wire_length_um,477731
+scu_8533_vt,bench_cycles,3210
+scu_8533_vt,bench_hit_pairs_per_kcycle,1000
+scu_8533_vt,cell_area_um2,10419.6
+scu_8533_vt,core_area_um2,23936.6
+scu_8533_vt,die_area_um2,24623.4
+scu_8533_vt,excepted_endpoints,786
+scu_8533_vt,exceptions,18
+scu_8533_vt,hold_slack_ns,0.015012
+scu_8533_vt,max_delays_ns,10.9375
+scu_8533_vt,period_ns,0.9375
+scu_8533_vt,power_mw,88.2355
+scu_8533_vt,setup_slack_ns,0.005187
+scu_8533_vt,synth_cells,51757
+scu_8533_vt,timed_endpoints,48836
+scu_8533_vt,wire_length_um,477731
 scu_vt,bench_cycles,3168
 scu_vt,bench_hit_pairs_per_kcycle,1000
 scu_vt,cell_area_um2,9846.34

@@ -14,12 +14,16 @@ The routed block of release 1.0 (run R14) after the Vt recovery ECO: RVT
 cells blue, LVT orange, SLVT red, the nine macros grey, and the nine M7
 channels kept for the SoC's buses hatched green.
 
+**Release 1.1 is commit 3e01e50**: release 1.0 unchanged at 1 GHz, and the
+8533 speed grade (`clk` at 937.5 ps) signed off in run R19 (section Speed
+grade 8533 below).
+
 **Release 1.0 is commit 401db95.** Run R14 (`runs/r14-release.rst`), one
 uninterrupted `make signoff RECORD=1` in a clean clone of 401db95 on 8
 threads, built both levels, signed both off, ran the own checks of both and
 built and checked the hand-off views. Every figure below comes from that
-run; later commits change only records, docs and a report script, no input
-of a build stage.
+run; later commits add the 8533 grade, records, docs and report scripts,
+and change no input of a 1 GHz build stage.
 
 The design has two sign-off levels with the same limits: `scu`, the closed
 block, and `scu_vt`, the same database after the Vt recovery ECO, which goes
@@ -111,10 +115,69 @@ clock with its own levels `scu_8533` and `scu_8533_vt` and limits
 where the 62.5 ps come from and lists the means; `grade/8533.patch` holds
 every difference from the release 1.0 tree.
 
-**The grade is not signed off yet.** R15 and R17 were trials to global route
-and R16 a first run that was stopped in detailed route after a 26.5 ps miss
-at global route (`runs/`). R18, from a clean clone of 3052cbd, is the first
-run of the grade to GDS and sign-off.
+**Release 1.1 adds the 8533 grade: commit 3e01e50, run R19**
+(`runs/r19-grade-release.rst`). R19 is one uninterrupted
+`make signoff-8533 RECORD=1 RELEASE=1` in a clean clone of 3e01e50 on 8
+threads: release 1.0's pins, the grade's closed block to GDS, its Vt recovery
+ECO, the own checks of both levels and the grade's hand-off views and their
+check, in 14,725 s. Its sign-off step stopped at once with `SIGNOFF ERROR`
+(the signoff command writes the record only in a run of its own), so the
+two sign-off passes, `--record` and then `--release`, ran afterwards in the
+same clone on R19's databases with the command lines of the corrected target
+(1301b01), building nothing:
+
+- **`scu_8533` is signed off:** `SIGNOFF PASS scu_8533: 29 passed` with `--release`.
+- **`scu_8533_vt` is signed off:** `SIGNOFF PASS scu_8533_vt: 30 passed` with
+  `--release`, `frozen` among them (13,466 cells resized, none added, moved
+  or removed, 0 nets rerouted).
+- The scan shift, four-state, lockstep and measurement scripts pass on both
+  levels; `tests/handoff` passes 58 of 58 on the grade's views against the
+  grade's limits, with all 888 pins equal to release 1.0's.
+
+Both columns: run R19 (3e01e50). The 1 GHz grade's figures are in the table
+above.
+
+| target | limit at 937.5 ps | `scu_8533`, closed block | `scu_8533_vt`, after the Vt ECO |
+|---|---|---|---|
+| sign-off verdict, `--release` | SIGNOFF PASS | PASS, 29 passed | PASS, 30 passed |
+| hit-only pairs per 1,000 cycles | at least 1,000 | 1,000 (signoff) | 1,000 (signoff) |
+| cells placed and routed | | 69,687, 10,420 um2 (signoff) | the same |
+| die area | at most 24,624 um2 | 24,623 um2 (signoff) | the same |
+| clk setup, func, SS | met | +9.5 ps (signoff) | +5.2 ps (signoff) |
+| clk hold, FF | met | +15.1 ps (signoff) | +15.0 ps (signoff) |
+| setup, shift, SS | met | +6.35 ns (signoff) | +6.29 ns (signoff) |
+| worst slew | 320 ps | 272.4 ps (signoff) | 310.1 ps (signoff) |
+| port registers from the mean arrival | 46.9 ps | within 29.9 ps (signoff) | the same |
+| clock insertion at SS | | 303 ps, skew 68 ps (signoff) | the same |
+| clock slew at typical | at most 60 ps | 36.8 ps (signoff) | the same |
+| power on the workload, TT | | 88.38 mW (signoff) | 88.24 mW (signoff) |
+| logic cell leakage at SS, hot idle | | 685.2 uW (`eco/vt_recovery.tcl`) | 420.9 uW, 38.6% less |
+| static IR drop per rail | 3% | 1.87% VDD, 1.98% VSS (signoff) | 1.86%, 1.98% (signoff) |
+| routing, DRC, LVS | clean | clean (signoff) | clean (signoff) |
+| SLVT share | at most 32% | 6.3% (`tests/measure`) | 2.2% (`tests/measure`) |
+| RVT share | at least 30% | 73.8% (`tests/measure`) | 91.2% (`tests/measure`) |
+| hand-off views | built and read back | | 58 of 58 checks of `tests/handoff` pass |
+
+![routed block of the 8533 grade](runs/scu_8533_vt.png)
+
+The 8533 grade's routed block of R19 after its Vt recovery ECO (same colors).
+
+How it closed: useful skew on the registers that end the output tag compare
+and the pick (56 tree buffers on 180 registers) brought global route to
+-13.9 ps, detailed route read -18.3 ps extracted, and the closure ECO met the
+clock with 105 swaps to faster flavors and nothing added or moved (+9.5 ps).
+R15, R16, R17, R18 and R20 are the grade's other runs (`runs/`).
+
+Open for the grade:
+
+- The release verdicts come from the two sign-off passes after R19's make,
+  not from the make itself (above).
+- In the CI run made beside R19's detailed route on 4 threads, `.ci/run`
+  took 21 m 28 s, over the 20-minute aim; it took 17 m 20 s in an earlier
+  run beside another flow. A run on an idle machine at the default 8 threads
+  was not timed.
+- The worst slew after the grade's Vt ECO is 310.1 of 320 ps, at the enable
+  of a scheduler entry's clock gate.
 
 Release 1.0's sign-off stands: none of the 41 source files that its stages
 read (their hashes in R14's input records) has changed since 401db95.
@@ -131,7 +194,7 @@ read (their hashes in R14's input records) has changed since 401db95.
 | `constraints/` | SDC for the modes `func` and `shift` (ps, fF) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings in `flow/settings.tcl`; `handoff_*.tcl` write the hand-off views |
 | `eco/` | the Vt recovery ECO on the closed database and its make rules |
-| `grade/` | the 8533 speed grade: its patch on the release 1.0 tree, its make rules and the re-timing script |
+| `grade/` | the 8533 speed grade: its patch on the release 1.0 tree, its make rules, the re-timing script and the useful-skew probe |
 | `signoff/` | the specification's limits of each grade, the settings that the levels share and one configuration for each level |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and the layout picture |
