@@ -1,5 +1,5 @@
 R20: a second useful-skew buffer on the miss rows and write-back tags (trial)
-============================================================================
+=============================================================================
 
 R20 is a trial of the 8533 grade's tree and global route, run beside R19 on
 6 threads from R19's scan database (``6_scan.odb`` of a clean clone of
