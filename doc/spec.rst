@@ -1511,6 +1511,20 @@ and runs ``make TARGET`` there. The patch changes:
 The shift mode, the power grid, routing and the Vt recovery ECO run the
 1 GHz scripts as they are.
 
+Outcome
+~~~~~~~
+
+Run R19 (``runs/r19-grade-release.rst``) closed the grade without the last
+two means: the RTL is release 1.0's, and the macros stand where they stood.
+Useful skew on 180 registers behind 56 tree buffers brought global route to
+-13.9 ps, detailed route read -18.3 ps with extracted parasitics, and the
+closure ECO met the clock with 105 swaps to faster flavors, adding and moving
+nothing: +9.5 ps setup at SS and +15.1 ps hold at FF from the signoff
+command, +5.2 ps and +15.0 ps after the Vt recovery ECO. A second skew buffer
+on the miss rows and write-back tags (trial R20) met the output tag compare
+at global route but moved the misses into the scheduler's pick, which shares
+the same cycle and a half, so it was not taken.
+
 Area
 ----
 

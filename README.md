@@ -231,7 +231,8 @@ in `build/8533`. Any target above runs there as `make 8533-TARGET`:
 ```
 make 8533-place       # the grade through detailed placement, build/8533/build/scu/5_place.odb
 make 8533-gds         # the grade's closed block to GDS
-make signoff-8533     # both levels of the grade, signoff on each (RELEASE=1 adds --release), own checks,
+make signoff-8533     # both levels of the grade, signoff on each (RECORD=1 RELEASE=1: a --record pass,
+                      # then a --release pass), own checks,
                       # hand-off views and their check against release 1.0's pins (REFERENCE_LEF, by
                       # default build/reference/scu.lef, written by release 1.0's flow through
                       # global placement beside the grade's run)
