@@ -172,10 +172,10 @@ Open for the grade:
 
 - The release verdicts come from the two sign-off passes after R19's make,
   not from the make itself (above).
-- In the CI run made beside R19's detailed route on 4 threads, `.ci/run`
-  took 21 m 28 s, over the 20-minute aim; it took 17 m 20 s in an earlier
-  run beside another flow. A run on an idle machine at the default 8 threads
-  was not timed.
+- CI time: `.ci/run` on a clean clone of 678b5ef with an empty HOME, on an
+  otherwise idle machine at the flow's default 8 threads, passed in
+  14 m 10 s, within the 20-minute aim; beside R19's detailed route on 4
+  threads it had taken 21 m 28 s.
 - The worst slew after the grade's Vt ECO is 310.1 of 320 ps, at the enable
   of a scheduler entry's clock gate.
 
