@@ -6,7 +6,10 @@ simulated or run. Each finding was shown with a concrete case. Rows R1 to R11
 come from the review of the first plan, and rows S1 to S5 from a second review
 of the fixed plan, and all of them were fixed in the plan before the RTL was
 written. Rows T1 to T5 come from a review of the issue skid, a change made
-after the first placement. The specification states every rule in its fixed
+after the first placement. Rows U1 to U5 come from a review of Functional
+ECO 1 (release 1.2), made before its patch was written. That reviewer worked
+the cases in simulations of the release 1.0 RTL and in timing runs on a placed
+database as well as by reading. The specification states every rule in its fixed
 form, and the last column names the run or test that covers each finding.
 Where model checking or the RTL changed a fix, the fix column gives the rule
 as built. Testbench runs are named by their plusargs.
@@ -315,3 +318,65 @@ as built. Testbench runs are named by their plusargs.
        against the reference model. The run does not aim a reset at a held
        pair with a pair in the skid and does not report whether one was
        there.
+   * - U1
+     - The plan routed only the nets whose pins changed and kept M7 to M9 by
+       routing no higher than M6. The ECO changes the pins of more than 100
+       nets (scan links, ``scan_en``, clock leaves, the 32 response data
+       inputs), the block routes signals on M7, and the router may move
+       neighbouring wires. An incremental route of 16 nets in R11 rerouted
+       every net, which is why ``flow/eco.tcl`` routes the whole block again.
+     - high
+     - The route stage runs incrementally and reports how many nets it
+       rerouted. The ``[frozen]`` layers are those that the trial route left
+       unchanged, and the M7 channels stay empty because of their routing
+       blockages. If the incremental route reroutes the block, the stage
+       falls back to a full route as in ``flow/eco.tcl``, and only the power
+       layers stay frozen.
+     - ``signoff run signoff/scu_eco1.toml`` (``frozen``: layers,
+       ``nets_rerouted``); ``flow/check_floorplan.tcl`` on the ECO database
+   * - U2
+     - Each counter's 32 flops hung straight from an ``ICGx1`` on a leaf net:
+       135 to 204 ps of clock slew at TT against the 60 ps limit, and the
+       counters clocked 77 ps late at FF, so an event flop on the same leaf
+       had -59 ps of hold into a counter bit.
+     - high
+     - Each new clock gate copies the structure of the configuration
+       registers' gates, which the tree builder balanced: its clock pin joins
+       the net that clocks ``u_cfg.g_config_gate[0].u_gate``, and it drives its
+       32 flops through the same buffer that drives that gate's flops.
+     - clock-pin slew and hold in the ECO's clock and scan stage report;
+       ``signoff run signoff/scu_eco1.toml`` (``clocks``, ``slack``)
+   * - U3
+     - The interface answered a counter read while ``rst_n`` is low with
+       ``CORE_RESET``. The core reset reaches the registers on the second
+       ``clk`` edge after the fall, so a request that executes on the first
+       or second edge returns ``READ_OK`` with the abandoned layer's count.
+     - medium
+     - None to the RTL. *SCU interface*, Where requests meet, gives both
+       answers for a read in those two edges.
+     - ``+test=core_reset`` runs of the patched bench, which accept exactly
+       the documented answers
+   * - U4
+     - A layer that writes nothing back has no B response to anchor
+       ``DONE``, and the interface gave no rule for it. Its wording "the
+       number of edges from the first to the second" also read as inclusive.
+     - medium
+     - *SCU interface*, Layer counters, defines ``LAYER_CYCLES`` as the
+       ``DONE`` edge minus the ``START`` edge and says which layers a bench
+       can predict exactly (those whose last write response comes after the
+       flush's scan) and which only within bounds.
+     - the patched bench's counter checks after every layer of
+       ``+test=layers`` and ``+test=offsets``
+   * - U5
+     - The plan buffered the output tag gates' ``scan_en`` net, but that
+       branch lies over 50 um from ``u_cfg``, so the 136 new ``SE`` pins would
+       have joined the root of the ``scan_en`` tree: 2.1 to 2.2 ns of slew at
+       SS. One buffer in front of the tag branch leaves its 68 loads on one
+       driver at 319.5 ps.
+     - medium
+     - The new ``SE`` pins get a branch of their own from the ``scan_en``
+       net nearest to them, and the tag gates' branch is split between two
+       drivers.
+     - slew report of the ECO's clock and scan stage; ``signoff run
+       signoff/scu_eco1.toml`` (``electrical``); ``tests/scan_shift`` at the
+       new chain lengths

@@ -356,8 +356,9 @@ Registers
 
 Registers are 32 bits wide and live in the ``clk`` domain. Reset clears them.
 Unused bits read 0. An address that is not listed, including one that is
-not a multiple of 4, is answered ``REJECTED``. A write to ``ID``, or to a
-read-only bit of ``STATUS``, is answered ``WRITE_OK`` and has no effect.
+not a multiple of 4, is answered ``REJECTED``. A write to ``ID``, to a layer
+counter, or to a read-only bit of ``STATUS``, is answered ``WRITE_OK`` and
+has no effect. The layer counters (0x30 to 0x3C) are new in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +370,7 @@ read-only bit of ``STATUS``, is answered ``WRITE_OK`` and has no effect.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5C0A_0001
+     - 0x5C0A_0002 (release 1.0: 0x5C0A_0001)
    * - 0x04
      - ``CONTROL``
      - WO
@@ -406,6 +407,22 @@ read-only bit of ``STATUS``, is answered ``WRITE_OK`` and has no effect.
      - ``OFFSET_COUNT``
      - RW
      - bits 7:0, kernel offsets in the layer
+   * - 0x30
+     - ``LAYER_CYCLES``
+     - RO
+     - ``clk`` cycles with ``BUSY`` high
+   * - 0x34
+     - ``LAYER_PAIRS``
+     - RO
+     - pairs taken on the pair stream
+   * - 0x38
+     - ``LAYER_FILLS``
+     - RO
+     - feature line reads accepted on AR
+   * - 0x3C
+     - ``LAYER_WRITEBACKS``
+     - RO
+     - output row writes accepted on AW
 
 A layer runs as follows. You write the base addresses and ``OFFSET_COUNT``,
 then ``CONTROL`` with ``START`` set, and ``INVALIDATE`` too when the feature
@@ -423,6 +440,66 @@ Then every result of the layer is in memory. With ``OFFSET_COUNT`` zero,
 ``INVALIDATE`` clears every valid bit of the feature cache and of the output
 cache. Written alone while ``BUSY`` is low it only invalidates. ``START``
 while ``BUSY`` is high is ignored, and so is ``INVALIDATE`` then.
+
+Layer counters
+--------------
+
+The four layer counters tell you how well the reuse ordering worked on the
+last layer. ``START`` clears them, they count while ``BUSY`` is high, and
+``DONE`` leaves them, so you read a layer's counts after you have seen
+``DONE``. A core reset clears them, and a ring reset alone does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - adds one for
+   * - ``LAYER_CYCLES``
+     - every ``clk`` cycle with ``BUSY`` high
+   * - ``LAYER_PAIRS``
+     - every word taken on the pair stream with ``no_work`` clear
+   * - ``LAYER_FILLS``
+     - every AR handshake with ``arid`` 0 to 7 (feature line fills); weight
+       reads (ID 8) and output row refills (ID 9) are not counted
+   * - ``LAYER_WRITEBACKS``
+     - every AW handshake, conflict write-backs and the end-of-layer
+       write-back together
+
+``BUSY`` rises on the ``clk`` edge that executes the ``START`` write and falls
+on the edge that sets ``DONE``, and ``LAYER_CYCLES`` is the ``DONE`` edge
+minus the ``START`` edge. An event counts when its handshake edge comes
+after the ``START`` edge and no later than the ``DONE`` edge, so a handshake
+on the ``START`` edge itself is not counted. Each count reaches the counter
+two edges after its handshake, or after the end of its cycle: a read that
+executes on edge ``x`` returns the events up to edge ``x - 2``, and the final
+values stand from the second edge after ``DONE`` rises. You can only see
+``DONE`` with a read of ``STATUS`` first, and the next read executes tens of
+cycles later, so a read that follows ``DONE`` always returns the final
+values.
+
+Port events fix the ``START`` edge exactly, and the ``DONE`` edge exactly
+for most layers. ``m_axi_arvalid`` rises for the weights of offset 0
+(``arid`` 8) on the third edge after ``BUSY`` rises. ``DONE`` rises on the
+third edge after the last B handshake of the layer's flush, unless the
+flush's scan of the 128 output rows ends later. The scan starts once every
+pair of the layer has been accumulated and takes at least 130 cycles, more
+while write-backs wait, so a bench that must know the ``DONE`` edge exactly
+gives the last write responses more latency than that. Where the scan ends
+last, and in a layer that writes nothing back, the ``DONE`` edge is not
+visible at the ports. It comes at least 134 edges after the layer's last R
+handshake and 133 after the last word of its final offset is taken, and a
+bench can hold ``LAYER_CYCLES`` between that bound and the execution of
+the ``STATUS`` read that first returns ``DONE``. With ``OFFSET_COUNT`` zero,
+``START`` sets ``DONE`` on the same edge, ``BUSY`` never rises and all four
+counters read 0.
+
+``LAYER_PAIRS`` is the number of pairs in the layer's lists, whatever the
+order of the pick. ``LAYER_FILLS`` and ``LAYER_WRITEBACKS`` depend on the
+pick order, on the memory latency and on the output rows' conflicts, so a
+bench takes them from the AR and AW handshakes at the ports. The counters
+wrap at 2^32, which ``LAYER_CYCLES`` reaches after 4.29 s of one layer at
+1 GHz, and the others no sooner, because at most one pair, fill or
+write-back is taken per cycle.
 
 Where requests meet
 -------------------
@@ -463,6 +540,28 @@ Where requests meet
      - ``BUSY`` in the request's own slot
    * - a write to a base address or ``OFFSET_COUNT`` register while ``BUSY``
      - ``REJECTED``; the register keeps its value
+   * - a read of a layer counter on the edge on which it counts
+     - the read returns the value before that count, which lands on the
+       same edge
+   * - a read on the edge after ``START``
+     - the node holds one request at a time, so no read executes on the
+       ``START`` edge itself. A read on the next edge returns 0 from every
+       layer counter.
+   * - ``START`` on the edge of a handshake
+     - the handshake is not counted in the new layer, and a count of the
+       previous layer that is still on its way to the counter is dropped,
+       because ``START`` loads zero
+   * - a read of a layer counter while ``rst_n`` is low
+     - ``CORE_RESET``, as for every register, except for a request that
+       executes on the first or second ``clk`` edge after ``rst_n`` falls,
+       before the core reset reaches the registers. That one is answered
+       ``READ_OK`` with the count up to two edges before, or ``CORE_RESET``
+       if the node sees the reset before the acknowledge.
+   * - the first read after the core reset ends
+     - every layer counter reads 0
+   * - the first read after a ring reset alone ends
+     - the layer counters hold the values of the last layer, or keep
+       counting while ``BUSY`` is high
    * - ``rst_n`` during traffic
      - see Resets
 

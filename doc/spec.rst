@@ -1525,6 +1525,131 @@ on the miss rows and write-back tags (trial R20) met the output tag compare
 at global route but moved the misses into the scheduler's pick, which shares
 the same cycle and a half, so it was not taken.
 
+Functional ECO 1
+----------------
+
+Release 1.2 adds four read-only layer counters and a new ``ID`` value
+(``doc/interface.rst``, Layer counters) to release 1.0's routed database after
+the Vt recovery ECO, as a functional ECO. The release 1.0 RTL, scripts and
+databases stay as they are. The pins, outline, macros, power grid and M7
+channels are those of release 1.0, so the SoC's floorplan and top-level routes
+do not change. The 8533 grade stays at release 1.1.
+
+Logic
+~~~~~
+
+The change stays inside ``scu_cfg`` and three signals that ``scu`` forms at
+its ports:
+
+* ``pair_taken``: ``pair_valid`` and ``pair_ready`` with ``no_work`` (bit 62
+  of ``pair_data``) clear.
+* ``fill_taken``: ``m_axi_arvalid`` and ``m_axi_arready`` with ``arid[3]``
+  clear, that is IDs 0 to 7, the feature line fills.
+* ``writeback_taken``: ``m_axi_awvalid`` and ``m_axi_awready``. Every AW is an
+  output row write-back.
+
+Four event flops register ``BUSY`` and the three events qualified by
+``BUSY``, and each counter adds its event flop's value one edge later. The
+flops keep the port inputs (``m_axi_arready`` with 597 ps left after its
+375 ps budget and the uncertainty, ``pair_valid`` with 552 ps) away from the
+32-bit incrementers
+and from the clock gate enables. Each counter has a clock gate of its own,
+enabled by its event flop, by an accepted ``START`` and by the core reset;
+``START`` and reset load zero. The read multiplexer gets four more inputs,
+and the address decode four more addresses, so that a write to a counter is
+answered ``WRITE_OK``. ``ID`` becomes 0x5C0A_0002. Nothing else in the RTL
+changes, and the hit pipeline, the AXI traffic and every other register read
+are as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - new logic
+     - count
+   * - event flops
+     - 4
+   * - counter flops
+     - 128
+   * - clock gates
+     - 4
+   * - combinational cells (four incrementers, decode, read multiplexer), estimate
+     - about 600
+
+The read path keeps its timing class. ``req_addr`` comes from ``ring_clk``
+flops that hold still while ``req`` is high, and its paths into the response
+register stay under the one-period ``set_max_delay`` between the clocks. The
+counter flops launch into the response register and into themselves within
+``clk``. No exception is added.
+
+Method
+~~~~~~
+
+The ECO follows release 1.0's database, not a new flow. Each step is a make
+stage with a saved database, and ``ECO_START_DB`` and ``ECO_PATCH`` name the
+start database and the RTL patch, so that the same stages can later run on
+the 8533 grade's database.
+
+#. Tree. ``eco/eco1.patch`` is applied to a copy of the release 1.0 tree in
+   ``build/eco1``. It holds the RTL, bench and model changes.
+#. Synthesis. ``flow/synth.tcl`` runs in the copy with release 1.0's settings.
+#. Compare. The new netlist is compared with the released one register by
+   register. A register is changed when the logic cone into its data pin or
+   its clock gate's enable differs, or when it is new. Cones are compared as
+   structures whose leaves are register outputs, ports and macro pins, named
+   by register. Synthesis maps each unit on its own, so only the cones of
+   ``scu_cfg`` and of ``scu`` itself can differ.
+#. Patch. The changed registers' cones are copied from the new netlist into
+   the routed database, new cells under names that begin with ``eco1_``, and
+   attached to the nets of their leaves (a port's buffered net, a register's
+   QN net). Old cells that no longer drive anything are removed, repair
+   buffers included. New flops are scan flops, as the flow's swap makes them.
+#. Place. The new cells are placed next to the cells that they connect to and
+   legalized with every other cell locked.
+#. Clock and scan. Each event flop joins the nearest ``clk`` leaf net of
+   the tree. Each counter's clock gate copies the structure of the
+   configuration registers' gates, which the tree builder balanced: its
+   clock pin joins the net that clocks ``u_cfg.g_config_gate[0].u_gate``,
+   and it drives its 32 flops through a buffer of the master that drives
+   that gate's flops. An ``ICGx1`` driving 32 flops directly would give
+   135 to 204 ps of clock slew at TT, against 60 ps, and clock the counters
+   77 ps after the event flops at FF. The new flops are stitched into the 16
+   ``clk`` chains so that no chain is more than one flop longer than another,
+   each group after the chain flop nearest to it. The scan ports and the
+   chain count stay. The new ``SE`` pins get a ``scan_en`` branch of their
+   own from the tree net nearest to them, and the branch that feeds the output
+   tag clock gates, at 319.5 of 320 ps in release 1.0, is split between two
+   drivers.
+#. Route. Global route and detailed route run incrementally on the nets
+   whose pins changed, with the wires of every other net kept, and the stage
+   reports how many nets the router rerouted. An incremental route of 16
+   nets in R11 rerouted the whole block, so the stage falls back to routing
+   the block again, as the closure ECO does, if that happens here.
+#. Repair and finish. Slew, capacitance and setup are repaired by flavor
+   first, then sizing, then buffers, hold last; filler cells are placed again
+   and the block is extracted.
+
+Frozen list
+~~~~~~~~~~~
+
+Level ``scu_eco1`` keeps the ports, pins, pin order and outline of release
+1.0, every standard cell's placement and every clock tree net, except the
+cells that the ECO adds, removes or resizes, which its ``[frozen]`` table
+lists with the reason. The M7 channels stay empty whatever the route does,
+because the floorplan's routing blockages cover them. The layers that
+``[frozen]`` keeps are those that the ECO's route leaves unchanged, and at
+least V7, M8, V8 and M9, which carry only the power grid.
+
+Checks and targets
+~~~~~~~~~~~~~~~~~~
+
+The ECO is signed off with release 1.0's limits. The project's own scripts
+measure on the routed ECO database: cells added, removed, resized and moved;
+the Vt mix and the logic leakage at SS beside release 1.0's; scan shift
+through every chain at its new length; lockstep of the patched RTL against
+the ECO netlist; four-state on the patched RTL; and the hit latency of
+11 cycles. The release 1.0 margins that the ECO must keep are setup
++3.9 ps and hold +2.0 ps on ``scu_vt``, and the worst slew of 319.5 ps.
+
 Area
 ----
 
