@@ -124,6 +124,9 @@ ci:
 	@echo "ci: floorplan and scan targets"
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/4_gpl.odb
 	$(MAKE) ci-$(GRADE)
+	@echo "ci: functional ECO 1, the patched bench"
+	$(MAKE) eco1-tree
+	signoff run signoff/scu_eco1.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/eco1
 
 # Pin places of every speed grade, taken from release 1.0's routed database
 PIN_SOURCE_DB ?= $(BUILD)/final.odb
@@ -143,3 +146,4 @@ include eco/vt.mk
 include flow/handoff.mk
 include flow/backend.mk
 include grade/grade.mk
+include eco/eco1.mk

@@ -83,25 +83,36 @@ measure: $(BUILD)/final.odb $(BUILD)/5_place.odb
 
 backend-checks: four-state scan-shift lockstep measure
 
-# Sign-off: both levels to GDS, the signoff command on each (side by side, on SIGNOFF_LEVEL_JOBS
-# cores each), their own checks, then the hand-off views. RECORD=1 also writes runs/signoff.csv.
+# Sign-off: every level to GDS, the signoff command on each (side by side, on SIGNOFF_LEVEL_JOBS
+# cores each), their own checks, then the hand-off views of the functional ECO's database, checked
+# against release 1.0's pins. RECORD=1 writes runs/signoff.csv and RELEASE=1 applies the release
+# bars. The signoff command writes the record only in a run of its own (it stops with SIGNOFF ERROR
+# on --record with --release), so RECORD=1 RELEASE=1 signs every level off twice: first with
+# --record, then with --release, which compares the figures with that record.
 SIGNOFF_OUT := build/signoff
-SIGNOFF_LEVEL_JOBS ?= 7
+SIGNOFF_LEVELS := scu scu_vt scu_eco1
+SIGNOFF_LEVEL_JOBS ?= 5
+RELEASE_REFERENCE := build/reference-1.0
 .PHONY: signoff
-signoff: $(BUILD)/final.gds $(BUILD)/final.v $(VT_BUILD)/final.gds $(VT_BUILD)/final.v
+signoff: $(BUILD)/final.gds $(BUILD)/final.v $(VT_BUILD)/final.gds $(VT_BUILD)/final.v \
+  $(ECO1_BUILD)/final.gds $(ECO1_BUILD)/final.v
 	@mkdir -p $(LOGS); status=0; start=$$(date +%s); \
-	pids=""; \
-	for level in scu scu_vt; do \
-	  echo "make: signoff run signoff/$$level.toml"; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(SIGNOFF_OUT)/$$level $(if $(RECORD),--record) \
-	    > $(LOGS)/signoff_$$level.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	  sleep 60; \
+	for pass in $(or $(strip $(if $(RECORD),record) $(if $(RELEASE),release)),plain); do \
+	  flag=$$([ $$pass = plain ] || echo --$$pass); pids=""; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    echo "make: signoff run signoff/$$level.toml $$flag"; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(SIGNOFF_OUT)/$$level $$flag \
+	      > $(LOGS)/signoff_$${level}_$$pass.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	    sleep 60; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for level in $(SIGNOFF_LEVELS); do tail -n 1 $(LOGS)/signoff_$${level}_$$pass.log; done; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in scu scu_vt; do tail -n 1 $(LOGS)/signoff_$$level.log; done; \
 	echo "make: signoff took $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
 	$(MAKE) backend-checks || status=1; \
 	$(MAKE) vt-checks || status=1; \
-	$(MAKE) handoff handoff-check || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) HANDOFF=$(RELEASE_REFERENCE) HANDOFF_SOURCE=$(VT_BUILD) $(RELEASE_REFERENCE)/scu.lef || status=1; \
+	HANDOFF_REFERENCE_LEF=$(abspath $(RELEASE_REFERENCE))/scu.lef $(MAKE) handoff handoff-check || status=1; \
 	exit $$status

@@ -1,7 +1,7 @@
 # Hand-off views for SoC integration
 
 HANDOFF ?= build/handoff
-HANDOFF_SOURCE ?= build/scu_vt
+HANDOFF_SOURCE ?= build/scu_eco1
 HANDOFF_THREADS ?= 4
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LOGS := $(HANDOFF_WORK)/logs

@@ -1,6 +1,5 @@
 # Surfbird-SCU sign-off settings of the 1 GHz closed block and its Vt recovery ECO
 include = ["signoff/scu.shared.toml"]
-design = "design.json"
 patience = 4
 
 [[mode]]

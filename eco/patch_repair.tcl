@@ -1,0 +1,143 @@
+# Timing and electrical repair of the routed patch
+
+source flow/open.tcl
+source flow/report.tcl
+source flow/netlist.tcl
+source flow/route_setup.tcl
+source eco/patch_common.tcl
+read_db $build_dir/3_route.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+set ::scan_en_free 1
+read_constraints $func_sdc
+set_dont_use $dont_use_cells
+set_parasitics
+read_start_database $build_dir
+
+extract_and_read $build_dir/3_route.odb 3_route
+report_stage eco_route
+
+# Worst setup slack with scan shift held off, as the flow judges it
+proc setup_wns {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set slack [sta::worst_slack -corner slow -max]
+  unset_case_analysis [get_ports scan_en]
+  return $slack
+}
+
+proc violators {corner} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner
+  return [regexp -all -line {\(VIOLATED\)} [utl::teeStringEnd]]
+}
+
+# A logic cell that a flavor swap may change: no flop, clock gate, macro or clock-tree cell
+proc swappable {inst} {
+  set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || [$master isSequential] || [$master isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName]]
+}
+
+proc swap_flavor {inst direction} {
+  set name [[$inst getMaster] getName]
+  regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavor
+  set order {R L SL}
+  set index [expr {[lsearch $order $flavor] + $direction}]
+  if {$index < 0 || $index > 2} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $stem[lindex $order $index]]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+# Swap the cells of each failing path by one flavor: faster on setup paths, slower on hold paths
+# where the cell has setup slack to give
+proc swap_paths {check margin_ps} {
+  set swaps 0
+  for {set round 0} {$round < 5} {incr round} {
+    if {$check eq "max"} {
+      set_case_analysis 0 [get_ports scan_en]
+      set ends [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max [expr {$margin_ps * 1e-12}]]
+    } else {
+      set ends [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max [expr {$margin_ps * 1e-12}]]
+    }
+    set round_swaps 0
+    set seen [dict create]
+    foreach path_end $ends {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [dict exists $seen $inst] || ![swappable $inst]} {
+          continue
+        }
+        dict set seen $inst 1
+        if {$check eq "max"} {
+          incr round_swaps [swap_flavor $inst 1]
+        } elseif {[sta::worst_slack_pin $pin max] > 30e-12} {
+          incr round_swaps [swap_flavor $inst -1]
+        }
+      }
+    }
+    if {$check eq "max"} {
+      unset_case_analysis [get_ports scan_en]
+    }
+    incr swaps $round_swaps
+    if {[llength $ends] == 0 || $round_swaps == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+
+set setup_before [setup_wns]
+set hold_before [sta::worst_slack -corner fast -min]
+set slow_before [violators slow]
+set fast_before [violators fast]
+puts [format "patch_repair: after the route, setup %.1f ps, hold %.1f ps, %d and %d electrical violations at slow and fast" \
+  [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}] $slow_before $fast_before]
+
+# Flavor first: no wire changes
+set setup_swaps [swap_paths max $setup_margin_ps]
+set hold_swaps [swap_paths min $eco_hold_margin_ps]
+puts [format "patch_repair: %d swaps to faster flavors, %d to slower; setup %.1f ps, hold %.1f ps" \
+  $setup_swaps $hold_swaps [expr {[setup_wns] * 1e12}] [expr {[sta::worst_slack -corner fast -min] * 1e12}]]
+
+# Then sizing and buffers, which need the changed nets routed again
+if {[violators slow] || [violators fast] || [setup_wns] < 0 || [sta::worst_slack -corner fast -min] < 0} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  set_case_analysis 0 [get_ports scan_en]
+  if {[sta::worst_slack -corner slow -max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
+  }
+  unset_case_analysis [get_ports scan_en]
+  if {[sta::worst_slack -corner fast -min] < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
+  }
+  name_new_buffers eco1_repair_post_
+  legalise_new_cells
+  route_changed_nets eco_repair
+  extract_and_read $build_dir/9_eco_routed.odb 9_eco_routed
+}
+
+set setup_after [setup_wns]
+set hold_after [sta::worst_slack -corner fast -min]
+puts [format "patch_repair: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, electrical violations %d -> %d at slow, %d -> %d at fast" \
+  [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}] \
+  $slow_before [violators slow] $fast_before [violators fast]]
+report_stage 9_eco
+write_db $build_dir/9_eco.odb
+puts "patch_repair: wrote $build_dir/9_eco.odb"
