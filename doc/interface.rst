@@ -483,8 +483,11 @@ for most layers. ``m_axi_arvalid`` rises for the weights of offset 0
 third edge after the last B handshake of the layer's flush, unless the
 flush's scan of the 128 output rows ends later. The scan starts once every
 pair of the layer has been accumulated and takes at least 130 cycles, more
-while write-backs wait, so a bench that must know the ``DONE`` edge exactly
-gives the last write responses more latency than that. Where the scan ends
+while write-backs wait. After the last write-back has been handed to AW the
+scan goes on at one row a cycle, so it has ended when the last B handshake
+comes more than 150 cycles after the last AW handshake, and a bench that
+must know the ``DONE`` edge exactly gives the last write responses that much
+latency. Where the scan ends
 last, and in a layer that writes nothing back, the ``DONE`` edge is not
 visible at the ports. It comes at least 134 edges after the layer's last R
 handshake and 133 after the last word of its final offset is taken, and a
@@ -550,7 +553,8 @@ Where requests meet
    * - ``START`` on the edge of a handshake
      - the handshake is not counted in the new layer, and a count of the
        previous layer that is still on its way to the counter is dropped,
-       because ``START`` loads zero
+       because ``START`` loads zero. Neither can be seen at the ports,
+       because no transfer of a layer is left once ``DONE`` is set.
    * - a read of a layer counter while ``rst_n`` is low
      - ``CORE_RESET``, as for every register, except for a request that
        executes on the first or second ``clk`` edge after ``rst_n`` falls,
