@@ -1555,7 +1555,12 @@ flops keep the port inputs (``m_axi_arready`` with 597 ps left after its
 32-bit incrementers
 and from the clock gate enables. Each counter has a clock gate of its own,
 enabled by its event flop, by an accepted ``START`` and by the core reset;
-``START`` and reset load zero. The read multiplexer gets four more inputs,
+``START`` and reset load zero. A counter steps byte by byte: a byte steps when
+every byte below it is all ones, which three registered flags hold from the
+cycle before, so no carry runs through more than one byte and the value is
+exact in every cycle. Synthesis maps a plain 32-bit increment as slowly as its
+900 ps target allows, and the first trial of the ECO on the 8533 grade's
+database found that path 242 ps short at placement. The read multiplexer gets four more inputs,
 and the address decode four more addresses, so that a write to a counter is
 answered ``WRITE_OK``. ``ID`` becomes 0x5C0A_0002. Nothing else in the RTL
 changes, and the hit pipeline, the AXI traffic and every other register read
@@ -1570,6 +1575,8 @@ are as in release 1.0.
      - 4
    * - counter flops
      - 128
+   * - all-ones flags
+     - 12
    * - clock gates
      - 4
    * - combinational cells (four incrementers, decode, read multiplexer), estimate

@@ -1,6 +1,7 @@
 # Functional patch on the routed database
 
 source flow/open.tcl
+source flow/report.tcl
 source flow/netlist.tcl
 source flow/route_setup.tcl
 source eco/patch_common.tcl
@@ -14,7 +15,7 @@ source $build_dir/patch.tcl
 # the nets whose record changes
 set file [open $build_dir/start_cells.txt w]
 foreach inst [$block getInsts] {
-  puts $file [$inst getName]
+  puts $file [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 close $file
 set file [open $build_dir/start_nets.sig w]
@@ -23,6 +24,11 @@ foreach net [$block getNets] {
     puts $file [list [$net getName] [net_signature $net]]
   }
 }
+close $file
+
+# Record the start database's leakage and flavor mix
+set file [open $build_dir/reports/eco_leakage.txt w]
+puts $file [format "start  logic cell leakage at SS %.1f uW; %s" [logic_leakage_uw slow] [flavor_mix]]
 close $file
 
 # Index registers by their RTL name and nets by their plain name

@@ -90,7 +90,7 @@ proc read_start_database {dir} {
   set start_cells [dict create]
   set file [open $dir/start_cells.txt]
   while {[gets $file line] >= 0} {
-    dict set start_cells $line 1
+    dict set start_cells [lindex $line 0] [lrange $line 1 end]
   }
   close $file
   set start_nets [dict create]
@@ -120,4 +120,161 @@ proc changed_nets {} {
     }
   }
   return $changed
+}
+
+# Give the buffers that a repair added the patch's prefix, so that the frozen list names them
+proc name_new_buffers {prefix} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_new_cell $inst] && ![string match eco1_* [$inst getName]] && [is_buffer $inst]} {
+      $inst rename $prefix$count
+      incr count
+    }
+  }
+  puts "patch: $count repair buffers named $prefix*"
+}
+
+# Legalise every new cell, with room made in the fill around them
+proc legalise_new_cells {} {
+  global fill_cells
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set new_insts [lmap inst [$block getInsts] {expr {[is_new_cell $inst] ? $inst : [continue]}}]
+  set fill [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $fill_cells ? $inst : [continue]}}]
+  set freed [cells_near $fill [lmap inst $new_insts {$inst getLocation}] [expr {round(1.0 * $dbu)}] \
+    [expr {round(0.27 * $dbu)}]]
+  foreach inst $freed {
+    odb::dbInst_destroy $inst
+  }
+  place_new_cells $new_insts
+  puts "patch: [llength $new_insts] new cells legalised, [llength $freed] fill cells removed for them"
+}
+
+# Fill the empty sites and route the nets whose pins changed. The rows are filled before routing,
+# as in the flow, but with filler cells alone: a decap cell's M1 shapes in a new place can take
+# the access points of a neighbour's pin whose wires stay (DRT-1231). Global route runs on the
+# whole block, so that the changed nets see the others' demand; then only the changed nets keep
+# their guides, and lose their old wires. Detailed route keeps the wires of every net that has no
+# guide. The incremental global route (-start_incremental) routed none of the changed nets, since
+# it only sees changes made after it starts.
+proc route_changed_nets {stem} {
+  global build_dir
+  set block [ord::get_db_block]
+  set fillers {}
+  foreach flavor {R L SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+  }
+  filler_placement $fillers
+  check_placement -verbose
+
+  route_setup
+  set dirty [changed_nets]
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/${stem}_congestion.rpt
+  set rerouted [dict create]
+  set destroyed 0
+  foreach net $dirty {
+    dict set rerouted $net 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $rerouted $net] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+  puts "patch: [llength $dirty] nets changed, $destroyed of them had wires; every other net keeps its wires"
+
+  set drc_report $build_dir/reports/${stem}_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  puts "patch: $violations routing violations"
+}
+
+# Extract a routed database in a session of its own (flow/extract.tcl) and read its parasitics at
+# both corners
+proc extract_and_read {database stem} {
+  global build_dir
+  set ::env(EXTRACT_DB) $database
+  set ::env(EXTRACT_SPEF) $build_dir/$stem.spef
+  file mkdir $build_dir/logs
+  exec openroad -no_init -no_splash -exit flow/extract.tcl > $build_dir/logs/$stem.extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$stem.spef
+  }
+}
+
+# Leakage of the logic cells at a corner in uW (fill, taps and decaps left out), and the flavor mix
+proc logic_leakage_uw {corner} {
+  set scene [sta::find_scene $corner]
+  set total 0.0
+  foreach inst [sta::network_leaf_instances] {
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master isBlock] || [physical_only $master]} {
+      continue
+    }
+    set total [expr {$total + [lindex [sta::instance_power $inst $scene] 2]}]
+  }
+  return [expr {$total * 1e6}]
+}
+
+proc flavor_mix {} {
+  set counts [dict create R 0 L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![physical_only $master] && [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
+      dict incr counts $flavor
+    }
+  }
+  set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+  return [format "%d cells, SLVT %.1f%%, LVT %.1f%%, RVT %.1f%%" $total [expr {100.0 * [dict get $counts SL] / $total}] \
+    [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}]]
+}
+
+# Count the cells added, removed, resized and moved since the start database, logic and fill apart
+proc report_cell_changes {file_name} {
+  global start_cells fill_cells
+  set block [ord::get_db_block]
+  set counts [dict create]
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set kind [expr {$master in $fill_cells ? "fill" : "logic"}]
+    dict set present $name 1
+    if {![dict exists $start_cells $name]} {
+      dict incr counts "$kind added"
+      continue
+    }
+    lassign [dict get $start_cells $name] start_master x y orient
+    if {[regsub {_(R|L|SL)$} $start_master {}] ne [regsub {_(R|L|SL)$} $master {}]} {
+      dict incr counts "$kind resized"
+    } elseif {$start_master ne $master} {
+      dict incr counts "$kind flavor changed"
+    }
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      dict incr counts "$kind moved"
+    }
+  }
+  dict for {name record} $start_cells {
+    if {![dict exists $present $name]} {
+      set kind [expr {[lindex $record 0] in $fill_cells ? "fill" : "logic"}]
+      dict incr counts "$kind removed"
+    }
+  }
+  set file [open $file_name w]
+  foreach kind {logic fill} {
+    foreach change {added removed resized "flavor changed" moved} {
+      set count [expr {[dict exists $counts "$kind $change"] ? [dict get $counts "$kind $change"] : 0}]
+      puts $file [format "%-6s %-15s %d" $kind $change $count]
+      puts [format "patch: %s cells %s: %d" $kind $change $count]
+    }
+  }
+  close $file
 }

@@ -71,10 +71,10 @@ proc swap_paths {check margin_ps} {
     if {$check eq "max"} {
       set_case_analysis 0 [get_ports scan_en]
       set ends [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max [expr {$margin_ps * 1e-12}]]
+        -slack_max $margin_ps]
     } else {
       set ends [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max [expr {$margin_ps * 1e-12}]]
+        -slack_max $margin_ps]
     }
     set round_swaps 0
     set seen [dict create]
@@ -87,7 +87,7 @@ proc swap_paths {check margin_ps} {
         dict set seen $inst 1
         if {$check eq "max"} {
           incr round_swaps [swap_flavor $inst 1]
-        } elseif {[sta::worst_slack_pin $pin max] > 30e-12} {
+        } elseif {[get_property $pin slack_max] > 30.0} {
           incr round_swaps [swap_flavor $inst -1]
         }
       }
@@ -108,13 +108,13 @@ set hold_before [sta::worst_slack -corner fast -min]
 set slow_before [violators slow]
 set fast_before [violators fast]
 puts [format "patch_repair: after the route, setup %.1f ps, hold %.1f ps, %d and %d electrical violations at slow and fast" \
-  [expr {$setup_before * 1e12}] [expr {$hold_before * 1e12}] $slow_before $fast_before]
+  $setup_before $hold_before $slow_before $fast_before]
 
 # Flavor first: no wire changes
 set setup_swaps [swap_paths max $setup_margin_ps]
 set hold_swaps [swap_paths min $eco_hold_margin_ps]
 puts [format "patch_repair: %d swaps to faster flavors, %d to slower; setup %.1f ps, hold %.1f ps" \
-  $setup_swaps $hold_swaps [expr {[setup_wns] * 1e12}] [expr {[sta::worst_slack -corner fast -min] * 1e12}]]
+  $setup_swaps $hold_swaps [setup_wns] [sta::worst_slack -corner fast -min]]
 
 # Then sizing and buffers, which need the changed nets routed again
 if {[violators slow] || [violators fast] || [setup_wns] < 0 || [sta::worst_slack -corner fast -min] < 0} {
@@ -130,14 +130,20 @@ if {[violators slow] || [violators fast] || [setup_wns] < 0 || [sta::worst_slack
   name_new_buffers eco1_repair_post_
   legalise_new_cells
   route_changed_nets eco_repair
-  extract_and_read $build_dir/9_eco_routed.odb 9_eco_routed
+  write_db $build_dir/9_eco_rerouted.odb
+  extract_and_read $build_dir/9_eco_rerouted.odb 9_eco_rerouted
 }
 
 set setup_after [setup_wns]
 set hold_after [sta::worst_slack -corner fast -min]
 puts [format "patch_repair: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, electrical violations %d -> %d at slow, %d -> %d at fast" \
-  [expr {$setup_before * 1e12}] [expr {$setup_after * 1e12}] [expr {$hold_before * 1e12}] [expr {$hold_after * 1e12}] \
+  $setup_before $setup_after $hold_before $hold_after \
   $slow_before [violators slow] $fast_before [violators fast]]
 report_stage 9_eco
+set file [open $build_dir/reports/eco_leakage.txt a]
+puts $file [format "eco    logic cell leakage at SS %.1f uW; %s" [logic_leakage_uw slow] [flavor_mix]]
+close $file
+puts "patch_repair: [exec cat $build_dir/reports/eco_leakage.txt]"
+report_cell_changes $build_dir/reports/eco_cells.txt
 write_db $build_dir/9_eco.odb
 puts "patch_repair: wrote $build_dir/9_eco.odb"
