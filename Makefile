@@ -127,6 +127,9 @@ ci:
 	@echo "ci: functional ECO 1, the patched bench"
 	$(MAKE) eco1-tree
 	signoff run signoff/scu_eco1.toml --only design,bench -j $(SIGNOFF_JOBS) --out $(CI_OUT)/eco1
+	@echo "ci: functional ECO 1, early sign-off on the patched netlist"
+	$(MAKE) $(ECO1_NETLIST)
+	signoff run signoff/scu_eco1.toml --early $(ECO1_NETLIST) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_eco1
 
 # Pin places of every speed grade, taken from release 1.0's routed database
 PIN_SOURCE_DB ?= $(BUILD)/final.odb
