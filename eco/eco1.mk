@@ -52,7 +52,7 @@ $(ECO1_NETLIST): eco1-tree
 	$(MAKE) -C $(ECO1_TREE) build/scu/1_synth.v
 
 # Names of the start database's nets, whose logic the patch may reuse
-$(ECO1_BUILD)/nets.inputs: FORCE
+$(ECO1_BUILD)/nets.inputs: $(ECO1_START_DB) FORCE
 	$(call record_inputs,$(ECO1_START_DB) eco/database_nets.tcl flow/settings.tcl)
 
 $(ECO1_BUILD)/start_nets.txt: $(ECO1_BUILD)/nets.inputs
@@ -62,7 +62,7 @@ $(ECO1_BUILD)/start_nets.txt: $(ECO1_BUILD)/nets.inputs
 	@grep '^database_nets: ' $(ECO1_LOGS)/database_nets.log
 
 # Compare the new netlist with the start database's, register by register
-$(ECO1_BUILD)/compare.inputs: $(ECO1_NETLIST) $(ECO1_BUILD)/start_nets.txt FORCE
+$(ECO1_BUILD)/compare.inputs: $(ECO1_START_NETLIST) $(ECO1_NETLIST) $(ECO1_BUILD)/start_nets.txt FORCE
 	$(call record_inputs,$(ECO1_START_NETLIST) $(ECO1_NETLIST) $(ECO1_BUILD)/start_nets.txt eco/compare_netlists.py)
 
 $(ECO1_BUILD)/patch.tcl: $(ECO1_BUILD)/compare.inputs

@@ -167,27 +167,101 @@ proc route_changed_nets {stem} {
   filler_placement $fillers
   check_placement -verbose
 
-  route_setup
+  # A new cell beside an old one can take the access points of the old cell's pins (DRT-1231 on
+  # nets that were not touched), so the signal nets of the cells that abut a new cell in its row
+  # are routed again too. Clock nets keep their wires.
+  set dbu [$block getDbUnitsPerMicron]
+  set old_cells {}
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[physical_only [$inst getMaster]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_new_cell $inst]} {
+      set box [$inst getBBox]
+      lappend places [list [$box xMin] [$box yMin]] [list [$box xMax] [$box yMin]]
+    } else {
+      lappend old_cells $inst
+    }
+  }
   set dirty [changed_nets]
-  global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/${stem}_congestion.rpt
-  set rerouted [dict create]
-  set destroyed 0
+  set marked [dict create]
   foreach net $dirty {
-    dict set rerouted $net 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+    dict set marked $net 1
+  }
+  set neighbour_nets 0
+  foreach inst [cells_near $old_cells $places [expr {round(0.5 * $dbu)}] [expr {round(0.1 * $dbu)}]] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $marked $net]} {
+        continue
+      }
+      dict set marked $net 1
+      lappend dirty $net
+      incr neighbour_nets
     }
   }
-  foreach net [$block getNets] {
-    if {![dict exists $rerouted $net] && [$net getWire] ne "NULL"} {
-      $net clearGuides
-    }
-  }
-  puts "patch: [llength $dirty] nets changed, $destroyed of them had wires; every other net keeps its wires"
+  puts "patch: $neighbour_nets nets of cells beside new cells routed again with the changed ones"
 
+  # The scan_en tree reaches every region, and a pin of it with no access point left stopped the
+  # detailed route (DRT-1231) in each trial, one net at a time, so the whole tree is routed again
+  set pending [list [[$block findBTerm scan_en] getNet]]
+  set tree_nets 0
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {![dict exists $marked $net]} {
+      dict set marked $net 1
+      lappend dirty $net
+      incr tree_nets
+    }
+    foreach iterm [loads_of $net] {
+      if {[is_buffer [$iterm getInst]]} {
+        lappend pending [[lindex [signal_pins [$iterm getInst] OUTPUT] 0] getNet]
+      }
+    }
+  }
+  puts "patch: $tree_nets more nets of the scan_en tree routed again"
+
+  # Detailed route stops with DRT-1231 where a pin of a net whose wires stay has no access point
+  # left. Those nets lose their wires too, and the route starts again, at most six times.
+  route_setup
   set drc_report $build_dir/reports/${stem}_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/${stem}_congestion.rpt
+    set destroyed 0
+    foreach net $dirty {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    foreach net [$block getNets] {
+      if {![dict exists $marked $net] && [$net getWire] ne "NULL"} {
+        $net clearGuides
+      }
+    }
+    puts "patch: route attempt $attempt, [llength $dirty] nets routed again, $destroyed of them had wires; every other net keeps its wires"
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    puts $text
+    if {!$failed} {
+      break
+    }
+    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![llength $blocked] || $attempt == 6} {
+      utl::error FLW 73 "detailed route failed: $message"
+    }
+    foreach {line pin_name} $blocked {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [dict exists $marked [$iterm getNet]]} {
+        continue
+      }
+      dict set marked [$iterm getNet] 1
+      lappend dirty [$iterm getNet]
+      puts "patch: $pin_name has no access point; its net [[$iterm getNet] getName] is routed again"
+    }
+  }
   set violations 0
   if {[file exists $drc_report]} {
     set file [open $drc_report]
