@@ -22,6 +22,35 @@ drop, clock arrivals and port skew. A figure that
 rests on the typical-only views of the SRAM macros, or on the macro powers
 that the specification assumes, is marked as an estimate.
 
+Release 1.2: layer counters
+---------------------------
+
+Release 1.2 adds four read-only layer counters at 0x30 to 0x3C and changes
+``ID`` to 0x5C0A_0002 (*SCU interface*, Registers and Layer counters). It is
+a functional ECO on release 1.0's routed database after the Vt recovery ECO,
+so the block keeps its pins, outline, macros, power grid and M7 channels, and
+the 8533 grade stays at release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - update in the SoC
+   * - software
+     - yes: the four counters and the new ``ID``. Software that checks ``ID``
+       must accept 0x5C0A_0002.
+   * - netlist (``scu.v``, ``scu_physical.v``), Liberty, SPEF, GDS
+     - yes: the ECO adds the counters' cells and replaces the response
+       multiplexer, so take these views from ``make handoff`` of the release
+   * - abstract LEF, pins, outline
+     - no: ``make handoff-check`` compares the abstract with release 1.0's and
+       fails on any difference in the outline or in a pin
+   * - constraints (``scu_func.sdc``, ``scu_shift.sdc``)
+     - no: the port budgets, clocks and exceptions are release 1.0's
+   * - scan
+     - the 16 ``clk`` chains grow by 9 flops each, to 727 or 728; the ports
+       and the chain count stay, and the ATPG patterns must be written again
+
 Speed grades
 ------------
 

@@ -11,6 +11,10 @@ ECO1_BUILD := build/scu_eco1
 ECO1_NETLIST := $(ECO1_TREE)/build/scu/1_synth.v
 ECO1_LOGS := $(ECO1_BUILD)/logs
 
+# The ECO's detailed route takes as long as a full route of the block, whatever the number of nets,
+# so the ECO stages run on more threads than the release flow; the count is pinned all the same
+ECO1_THREADS ?= 14
+
 ECO1_TCL := eco/patch_common.tcl flow/open.tcl flow/settings.tcl flow/netlist.tcl flow/route_setup.tcl flow/report.tcl
 ECO1_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef \
@@ -23,7 +27,7 @@ define run_eco_stage
 	@mkdir -p $(ECO1_LOGS) $(ECO1_BUILD)/reports
 	@echo "make: $(1) -> $(2)"
 	@start=$$(date +%s); \
-	SCU_BUILD_DIR=$(ECO1_BUILD) ECO_START_DB=$(ECO1_START_DB) $(OPENROAD) -no_init -no_splash -exit $(1) 2>&1 \
+	SCU_BUILD_DIR=$(ECO1_BUILD) ECO_START_DB=$(ECO1_START_DB) SCU_THREADS=$(ECO1_THREADS) $(OPENROAD) -no_init -no_splash -exit $(1) 2>&1 \
 	  | tee $(ECO1_LOGS)/$(3).log | grep --line-buffered -E '^[a-z_]+: |ERROR|FAIL' \
 	  || { echo "make: $(1) failed, see $(ECO1_LOGS)/$(3).log"; exit 1; }; \
 	echo "make: $(3) took $$(( $$(date +%s) - start )) s" | tee -a $(ECO1_LOGS)/times.txt

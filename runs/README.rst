@@ -199,6 +199,24 @@ uncertainty. Figures from the signoff command are marked as such.
      - 0
      - not run
      - 10,424 cells
+   * - `R21 <r21-eco1-trial.rst>`_
+     - 426fd2d and its working-tree successors (scratch, from R19's ``scu_vt`` database, 4 to 8 threads), Functional ECO 1 on grade 8533
+     - patch, scan and global route; every detailed route stopped (DRT-1231, DRT-0222) or was killed
+     - +38.5 at placement after the counter fix (1 GHz constraints)
+     - 0
+     - -45.0 at placement
+     - 0
+     - not run
+     - 10,535 cells
+   * - `R22 <r22-eco1-dev.rst>`_
+     - abf99c9, Functional ECO 1 on a 1 GHz ``scu_vt`` database rebuilt by release 1.0's scripts, 8 threads
+     - detailed route, in progress (1,827 router markers after iteration 2)
+     - -48.9 at placement parasitics (start database +3.9 signoff)
+     - -3,292
+     - -78.0 at placement parasitics
+     - 0
+     - in progress
+     - 9,962 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group

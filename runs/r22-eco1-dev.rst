@@ -1,0 +1,65 @@
+R22: Functional ECO 1 on a 1 GHz database (development run)
+=============================================================
+
+R22 runs the Functional ECO 1 stages of abf99c9 on 8 threads on a database
+built in the working checkout by release 1.0's scripts: ``make
+build/scu_vt/final.v`` rebuilt the closed block and its Vt recovery ECO, and
+its closure ECO reported the same +3.6 ps of setup and +1.2 ps of hold as
+R14. It is a development run, not the release run that release 1.2 needs.
+
+Compare and patch
+-----------------
+
+.. code-block:: text
+
+   compare: 3969 endpoints mapped differently but equal on 8192 random vectors
+   compare: 25168 endpoints released, 25468 patched
+   compare: 34 endpoints changed on 34 cells, 148 cells added, 0 removed
+   compare: 888 cells and 153 leaves in build/scu_eco1/patch.tcl
+   patch_apply: 116 cells removed
+   patch_apply: 17093 fill and decap cells removed within 10 um of the new cells, 1186.5 um2 for 126.4 um2 of new cells
+   patch_apply: legalisation moved the new cells 12.51 um on average, 48.37 um at most
+   patch_scan: clk chains of 718 718 719 718 718 718 718 719 718 718 718 719 718 718 718 718 flops before
+   patch_scan: clk chains of 727 727 728 727 727 727 727 728 727 727 727 728 727 727 727 727 flops after
+   patch_scan: output tag scan_en net net11958 split, 32 of 64 SE pins moved to eco1_scan_en_tag
+
+The changed endpoints are the 32 bits of ``u_cfg.resp_data`` and two of
+``u_cfg.resp_op``; the 148 new cells are the 128 counter flops, the 12
+all-ones flags, the 4 event flops and the 4 counter clock gates. Units other
+than ``scu_cfg`` were mapped differently by synthesis (cell numbering runs
+across the design) but every one of their endpoints simulated equal.
+
+Route
+-----
+
+The route stage repaired slew on 4 of the changed nets and hold on them with
+109 buffers (on placement parasitics for every net, which read setup
+-48.9 ps and hold -78.0 ps against the start database's +3.9 and +2.0 ps
+extracted), then routed 3,969 nets again: the 1,248 whose pins changed,
+2,320 nets of cells beside the 1,016 new cells and 401 of the ``scan_en``
+tree. No DRT-1231 stopped it. The detailed
+router's iterations take as long as in a full route of the block (about 20
+minutes each), because its work follows the die, not the net count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - R22 violations
+     - R14's full route
+   * - 0
+     - 15,928
+     - 18,246
+   * - 1
+     - 2,560
+     - 2,434
+   * - 2
+     - 1,827
+     - 1,695
+
+Status
+------
+
+When this record was first written the detailed route was in its fourth
+iteration; nothing after it (repair, finish, GDS, sign-off, own checks) had
+run. Later sections, if any, add what those stages gave.

@@ -14,6 +14,11 @@ The routed block of release 1.0 (run R14) after the Vt recovery ECO: RVT
 cells blue, LVT orange, SLVT red, the nine macros grey, and the nine M7
 channels kept for the SoC's buses hatched green.
 
+**Release 1.2 is in progress and not signed off**: Functional ECO 1, four
+read-only layer counters and `ID` 0x5C0A_0002 as an ECO on release 1.0's
+routed database (section Functional ECO 1 below). Its flow, patch and level
+`scu_eco1` have landed; the release run has not been made.
+
 **Release 1.1 is commit 3e01e50**: release 1.0 unchanged at 1 GHz, and the
 8533 speed grade (`clk` at 937.5 ps) signed off in run R19 (section Speed
 grade 8533 below).
@@ -105,6 +110,61 @@ Nothing in sign-off. What the block hands on as limits of its evidence:
   apply.
 - `signoff run --release` (the release bars) was not run at 401db95; R14
   ran both configurations without it.
+
+Release 1.2 (Functional ECO 1) is open:
+
+- `scu_eco1` is not signed off, and its release run has not been made.
+  The development run R22 is the only full run of the ECO stages so far.
+- The release run is split in two makes in one clean clone, because the
+  ECO's detailed route takes as long as a full route of the block (about 20
+  minutes an iteration, R22), so one `make signoff RECORD=1 RELEASE=1` of
+  the three levels would take about seven hours, more than a session allows.
+  The first make builds every level to GDS
+  (`make build/scu/final.gds build/scu/final.v build/scu_vt/final.gds build/scu_vt/final.v build/scu_eco1/final.gds build/scu_eco1/final.v`),
+  the second, `make signoff RECORD=1 RELEASE=1`, builds nothing more (every
+  stage reruns only when its inputs' content changes) and signs the three
+  levels off with a `--record` pass and a `--release` pass, runs the own
+  checks and builds and checks the hand-off views.
+- The `[frozen]` table of `scu_eco1` keeps V7, M8, V8 and M9; which signal
+  layers the ECO's route leaves unchanged is for the sign-off run to show,
+  and its `except` list may need the names that it prints.
+
+## Functional ECO 1 (release 1.2, in progress)
+
+Release 1.2 adds the layer counters `LAYER_CYCLES`, `LAYER_PAIRS`,
+`LAYER_FILLS` and `LAYER_WRITEBACKS` (0x30 to 0x3C) and `ID` 0x5C0A_0002,
+as a functional ECO on release 1.0's routed database after the Vt recovery
+ECO (`build/scu_vt/final.odb`). The release 1.0 RTL, scripts and databases
+stay as they are: `eco/eco1.patch` holds the RTL, testbench and model
+changes, and `make eco1-TARGET` runs any target in the patched copy
+`build/eco1`. The plan, its review and the exact counting rules are in
+`doc/spec.rst` (Functional ECO 1), `doc/design_review.rst` (rows U1 to U5)
+and `doc/interface.rst` (Layer counters, Where requests meet).
+
+The ECO is a chain of make stages, each with a saved database in
+`build/scu_eco1`. `ECO1_START_DB`, `ECO1_START_NETLIST` and `ECO1_PATCH` name
+the start database, the netlist it was built from and the patch.
+
+| stage | script | what it does |
+|---|---|---|
+| synthesis | `flow/synth.tcl` in `build/eco1` | the patched RTL with release 1.0's script and settings |
+| compare | `eco/compare_netlists.py` | register by register against the released netlist: equal cone structures, else 8,192 random vectors; writes the cones to copy |
+| patch | `eco/patch_apply.tcl` | copies the changed cones into the routed database, removes what drives nothing, places the new cells beside their logic with every other cell locked |
+| clock and scan | `eco/patch_scan.tcl` | new gates at the configuration gates' depth with the same buffer levels, event flops on the nearest `clk` leaf, `scan_en` branches for the new pins, the output tag gates' branch split, the new flops spliced into the 16 chains |
+| route | `eco/patch_route.tcl` | slew and hold repair on the changed nets, then the changed nets, the `scan_en` tree and the nets beside new cells routed again; every other net keeps its wires |
+| repair | `eco/patch_repair.tcl` | on extracted parasitics: flavor swaps first, sizing and buffers only if needed |
+| finish | `flow/finish.tcl` | release 1.0's finish: database, DEF, netlist, SPEF |
+
+What ran at this commit:
+
+- `signoff run signoff/scu_eco1.toml --only design,bench`: 16 of 16 bench
+  items pass with the patched bench, which predicts every counter from the
+  ports; `--only coverage,mutants` passes (100% of lines, 99.4% of branches;
+  the three survivors are release 1.0's, argued equivalent in
+  `runs/f1-function-checks.rst`). The locked bench still passes on `scu`.
+- Trials on the 8533 grade's database (R21) fixed the counters' structure and
+  the route stage. A development run on a 1 GHz database (R22) is recorded in
+  `runs/r22-eco1-dev.rst`.
 
 ## Speed grade 8533
 
@@ -219,9 +279,14 @@ make scan-shift four-state lockstep measure   # own checks on the final database
 make vt               # the Vt recovery ECO on build/scu/final.odb, into build/scu_vt (about 20 minutes)
 make vt-gds vt-checks # its GDS, and scan shift, lockstep and measure on the ECO database
 make vt-residue       # where the ECO left SLVT and LVT cells, by unit and slack (about 15 minutes)
-make handoff          # hand-off views from build/scu_vt into build/handoff (about 6 minutes)
+make eco1             # Functional ECO 1 on build/scu_vt/final.odb, into build/scu_eco1
+make eco1-gds eco1-checks   # its GDS; four-state, hit latency, scan shift, lockstep and measure on it
+make eco1-tree-TARGET # any target in the patched copy build/eco1, e.g. make eco1-tree-synth
+make eco1-ref-counts  # tests/cases/ref_layer_counts from the patched reference model
+make handoff          # hand-off views from build/scu_eco1 into build/handoff (about 6 minutes)
 make handoff-check    # reads the views as an integrator and shows that a moved or missing pin fails
-make signoff          # both levels, signoff on each, their own checks and the hand-off; RECORD=1 writes runs/signoff.csv
+make signoff          # scu, scu_vt and scu_eco1, signoff on each, their own checks, release 1.0's abstract and the
+                      # hand-off views checked against its pins; RECORD=1 RELEASE=1: a --record pass, then a --release pass
 make pin-places       # flow/pin_places.tcl from release 1.0's routed database build/scu/final.odb
 ```
 
@@ -249,4 +314,6 @@ It runs `signoff run signoff/scu.toml --only lock,design,bench,coverage,mutants`
 the reference model tests, the ring-chain, hit-latency and four-state tests, the flow
 through global placement, `signoff run --early` on the placed database and
 the floorplan target check, then the 8533 grade's flow through global
-placement and `signoff run signoff/scu_8533.toml --early` on it.
+placement and `signoff run signoff/scu_8533.toml --early` on it, and last the
+patched bench on `scu_eco1` (`--only design,bench`) and
+`signoff run signoff/scu_eco1.toml --early` on the patched netlist.
