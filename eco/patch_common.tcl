@@ -167,9 +167,11 @@ proc route_changed_nets {stem} {
   filler_placement $fillers
   check_placement -verbose
 
-  # A new cell beside an old one can take the access points of the old cell's pins (DRT-1231 on
-  # nets that were not touched), so the signal nets of the cells that abut a new cell in its row
-  # are routed again too. Clock nets keep their wires.
+  # A new cell beside an old one can take the access points of the old cell's pins, and the kept
+  # M1 and M2 wires of nearby pins leave it none of its own: R22 routed the nets of the cells that
+  # abut a new cell and kept 152 M1 and 538 M2 spacing faults through four iterations. So the
+  # signal nets of every cell within 2 um of a new cell, in its row and the rows next to it, are
+  # routed again too. Clock nets keep their wires.
   set dbu [$block getDbUnitsPerMicron]
   set old_cells {}
   set places {}
@@ -190,7 +192,7 @@ proc route_changed_nets {stem} {
     dict set marked $net 1
   }
   set neighbour_nets 0
-  foreach inst [cells_near $old_cells $places [expr {round(0.5 * $dbu)}] [expr {round(0.1 * $dbu)}]] {
+  foreach inst [cells_near $old_cells $places [expr {round(2.0 * $dbu)}] [expr {round(0.3 * $dbu)}]] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $marked $net]} {
