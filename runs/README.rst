@@ -209,8 +209,8 @@ uncertainty. Figures from the signoff command are marked as such.
      - not run
      - 10,535 cells
    * - `R22 <r22-eco1-dev.rst>`_
-     - abf99c9, Functional ECO 1 on a 1 GHz ``scu_vt`` database rebuilt by release 1.0's scripts, 8 threads
-     - detailed route, in progress (1,827 router markers after iteration 2)
+     - abf99c9 then bb09d5f, Functional ECO 1 on a 1 GHz ``scu_vt`` database rebuilt by release 1.0's scripts, 8 then 12 threads
+     - detailed route: stopped in iteration 4 at 1,139 router markers (M1 and M2 spacing beside new cells); a second route with a wider neighbourhood (bb09d5f) in progress
      - -48.9 at placement parasitics (start database +3.9 signoff)
      - -3,292
      - -78.0 at placement parasitics

@@ -56,10 +56,22 @@ minutes each), because its work follows the die, not the net count:
    * - 2
      - 1,827
      - 1,695
+   * - 3
+     - 1,139
+     - 79
+
+The faults left after iteration 3 sat on M1 and M2 and barely moved: M1
+metal spacing 152, 152 and 151 after iterations 1 to 3, M2 metal spacing 538
+and then 526, with 109 M2 shorts. They lie where new cells stand among kept
+wires of nearby pins, which the router may not move. The route was stopped in
+its fourth iteration, and the stage was changed (bb09d5f) to route again the
+nets of every cell within 2 um of a new cell, in its row and the rows next to
+it, instead of only the cells that abut one. R22's second route runs that
+stage on 12 threads.
 
 Status
 ------
 
-When this record was first written the detailed route was in its fourth
-iteration; nothing after it (repair, finish, GDS, sign-off, own checks) had
-run. Later sections, if any, add what those stages gave.
+When this record was last written the second route had started; nothing
+after the route (repair, finish, GDS, sign-off, own checks) had run on any
+R22 database. Later sections, if any, add what those stages gave.
