@@ -114,6 +114,10 @@ Nothing in sign-off. What the block hands on as limits of its evidence:
 Release 1.2 (Functional ECO 1) is open:
 
 - `scu_eco1` is not signed off, and its release run has not been made.
+- CI with the ECO's bench and early sign-off: `.ci/run` on a clean clone of
+  4493a53 with an empty HOME passed in 15 m 21 s at 4 threads and 4 sign-off
+  jobs, beside R22's detailed route on 8 threads. It has not been timed on an
+  idle machine at the default 8 threads.
   The development run R22 is the only full run of the ECO stages so far.
 - The release run is split in two makes in one clean clone, because the
   ECO's detailed route takes as long as a full route of the block (about 20
