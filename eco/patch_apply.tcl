@@ -256,36 +256,9 @@ if {[llength $unplaced]} {
   utl::error FLW 68 "[llength $unplaced] new cells connect to nothing placed: [lrange $unplaced 0 4]"
 }
 
-# Free the rows around the new cells and legalise them with every other cell locked. Fill and
-# decap cells within a window of a new cell's target are removed, and the window grows until the
-# freed rows hold twice the new cells' area and legalisation succeeds. The route stage fills the
-# rows again.
-set new_area 0.0
-foreach inst $new_insts {
-  set master [$inst getMaster]
-  set new_area [expr {$new_area + double([$master getWidth]) * [$master getHeight]}]
-}
-set places [lmap inst $new_insts {$inst getLocation}]
-set freed_area 0.0
-set fill_removed 0
-foreach window {3 6 10 15 25} {
-  set fill [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $fill_cells ? $inst : [continue]}}]
-  foreach inst [cells_near $fill $places [expr {round($window * $dbu)}] [expr {round($window * $dbu)}]] {
-    set master [$inst getMaster]
-    set freed_area [expr {$freed_area + double([$master getWidth]) * [$master getHeight]}]
-    odb::dbInst_destroy $inst
-    incr fill_removed
-  }
-  if {$freed_area < 2.0 * $new_area} {
-    continue
-  }
-  if {![catch {place_new_cells $new_insts} message]} {
-    break
-  }
-  puts "patch_apply: legalisation failed with fill removed within $window um ($message)"
-}
-puts [format "patch_apply: %d fill and decap cells removed within %d um of the new cells, %.1f um2 for %.1f um2 of new cells" \
-  $fill_removed $window [expr {$freed_area / $dbu / $dbu}] [expr {$new_area / $dbu / $dbu}]]
+# Free the rows around the new cells and legalise them with every other cell locked. The route
+# stage fills the rows again.
+make_room_and_place $new_insts
 
 # List the new cells with their places and how far legalisation moved them from their targets
 set file [open $build_dir/new_cells.txt w]

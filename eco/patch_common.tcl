@@ -122,32 +122,82 @@ proc changed_nets {} {
   return $changed
 }
 
-# Give the buffers that a repair added the patch's prefix, so that the frozen list names them
+# Give the buffers that a repair added the patch's prefix, so that the frozen list names them, and
+# return them
 proc name_new_buffers {prefix} {
-  set count 0
+  set named {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[is_new_cell $inst] && ![string match eco1_* [$inst getName]] && [is_buffer $inst]} {
-      $inst rename $prefix$count
-      incr count
+      $inst rename $prefix[llength $named]
+      lappend named $inst
     }
   }
-  puts "patch: $count repair buffers named $prefix*"
+  puts "patch: [llength $named] repair buffers named $prefix*"
+  return $named
 }
 
-# Legalise every new cell, with room made in the fill around them
-proc legalise_new_cells {} {
+# Give the start database's cells back their footprint where a repair resized them, so that no
+# cell of the start database moves; a change of flavor keeps the footprint and stays
+proc restore_old_footprints {} {
+  global start_cells
+  set db [ord::get_db]
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] || [physical_only [$inst getMaster]]} {
+      continue
+    }
+    set start_master [lindex [dict get $start_cells $name] 0]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_(R|L|SL)$} $start_master {}] ne [regsub {_(R|L|SL)$} $master {}]} {
+      $inst swapMaster [$db findMaster $start_master]
+      incr restored
+    }
+  }
+  puts "patch: $restored cells of the start database given back their size"
+}
+
+# Every new cell, the patch's own and the repairs'
+proc new_cells {} {
+  return [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[is_new_cell $inst] && ![physical_only [$inst getMaster]] ? $inst : [continue]}
+  }]
+}
+
+# Legalise the given cells with every other cell locked. Fill and decap cells within a window of
+# the cells' places are removed first, and the window grows until the freed rows hold twice the
+# cells' area and legalisation succeeds.
+proc make_room_and_place {insts} {
   global fill_cells
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set new_insts [lmap inst [$block getInsts] {expr {[is_new_cell $inst] ? $inst : [continue]}}]
-  set fill [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $fill_cells ? $inst : [continue]}}]
-  set freed [cells_near $fill [lmap inst $new_insts {$inst getLocation}] [expr {round(1.0 * $dbu)}] \
-    [expr {round(0.27 * $dbu)}]]
-  foreach inst $freed {
-    odb::dbInst_destroy $inst
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-  place_new_cells $new_insts
-  puts "patch: [llength $new_insts] new cells legalised, [llength $freed] fill cells removed for them"
+  set places [lmap inst $insts {$inst getLocation}]
+  set freed 0.0
+  set removed 0
+  foreach window {1 3 6 10 15 25} {
+    set fill [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] in $fill_cells ? $inst : [continue]}}]
+    foreach inst [cells_near $fill $places [expr {round($window * $dbu)}] [expr {round($window * $dbu)}]] {
+      set master [$inst getMaster]
+      set freed [expr {$freed + double([$master getWidth]) * [$master getHeight]}]
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    if {$freed < 2.0 * $area} {
+      continue
+    }
+    if {![catch {place_new_cells $insts} message]} {
+      puts [format "patch: %d cells legalised, %d fill and decap cells removed within %d um of them" \
+        [llength $insts] $removed $window]
+      return
+    }
+    puts "patch: legalisation failed with fill removed within $window um ($message)"
+  }
+  utl::error FLW 74 "no room for [llength $insts] new cells"
 }
 
 # Fill the empty sites and route the nets whose pins changed. The rows are filled before routing,

@@ -76,21 +76,26 @@ proc swap_paths {check margin_ps} {
       set ends [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
         -slack_max $margin_ps]
     }
-    set round_swaps 0
-    set seen [dict create]
+    # Choose every cell first: a swap updates the timing graph, and the paths found before it
+    # must not be read after it
+    set pins [dict create]
     foreach path_end $ends {
       foreach pin [[$path_end path] pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst eq "NULL" || [dict exists $seen $inst] || ![swappable $inst]} {
-          continue
-        }
-        dict set seen $inst 1
-        if {$check eq "max"} {
-          incr round_swaps [swap_flavor $inst 1]
-        } elseif {[get_property $pin slack_max] > 30.0} {
-          incr round_swaps [swap_flavor $inst -1]
+        if {$inst ne "NULL" && ![dict exists $pins $inst] && [swappable $inst]} {
+          dict set pins $inst $pin
         }
       }
+    }
+    set chosen {}
+    dict for {inst pin} $pins {
+      if {$check eq "max" || [get_property $pin slack_max] > 30.0} {
+        lappend chosen $inst
+      }
+    }
+    set round_swaps 0
+    foreach inst $chosen {
+      incr round_swaps [swap_flavor $inst [expr {$check eq "max" ? 1 : -1}]]
     }
     if {$check eq "max"} {
       unset_case_analysis [get_ports scan_en]
@@ -128,7 +133,8 @@ if {[violators slow] || [violators fast] || [setup_wns] < 0 || [sta::worst_slack
     repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
   }
   name_new_buffers eco1_repair_post_
-  legalise_new_cells
+  restore_old_footprints
+  make_room_and_place [new_cells]
   route_changed_nets eco_repair
   write_db $build_dir/9_eco_rerouted.odb
   extract_and_read $build_dir/9_eco_rerouted.odb 9_eco_rerouted

@@ -39,7 +39,8 @@ foreach net $held {
 puts "patch_route: [dict size $changed] changed nets repaired, [llength $held] held"
 
 name_new_buffers eco1_repair_
-legalise_new_cells
+restore_old_footprints
+make_room_and_place [new_cells]
 route_changed_nets eco_route
 write_db $build_dir/3_route.odb
 puts "patch_route: wrote $build_dir/3_route.odb"
