@@ -294,7 +294,8 @@ proc route_changed_nets {stem} {
     }
     puts "patch: route attempt $attempt, [llength $dirty] nets routed again, $destroyed of them had wires; every other net keeps its wires"
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 64 \
+      -verbose 1} message]
     set text [utl::teeStringEnd]
     puts $text
     if {!$failed} {

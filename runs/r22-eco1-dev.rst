@@ -66,8 +66,34 @@ and then 526, with 109 M2 shorts. They lie where new cells stand among kept
 wires of nearby pins, which the router may not move. The route was stopped in
 its fourth iteration, and the stage was changed (bb09d5f) to route again the
 nets of every cell within 2 um of a new cell, in its row and the rows next to
-it, instead of only the cells that abut one. R22's second route runs that
-stage on 12 threads.
+it, instead of only the cells that abut one. R22's second route ran that
+stage on 12 threads, routing 6,225 nets again (4,605 of them beside new
+cells), and gave the same picture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - second route
+     - M1 metal spacing
+     - M2 metal spacing
+     - M2 shorts
+   * - 0
+     - 16,773
+     -
+     -
+     -
+   * - 1
+     - 2,560
+     - 152
+     - 547
+     - 107
+
+So the M1 and M2 faults are not held in place by the kept wires of nearby
+nets. Their places were not known when this record was written, because the
+router writes its report only at the end; the stage now writes it after
+every iteration (``-drc_report_iter_step 1``), so that the next run shows
+where they are.
 
 Status
 ------
