@@ -114,6 +114,13 @@ Nothing in sign-off. What the block hands on as limits of its evidence:
 Release 1.2 (Functional ECO 1) is open:
 
 - `scu_eco1` is not signed off, and its release run has not been made.
+  The development run R22 (`runs/r22-eco1-dev.rst`) reached the ECO's
+  detailed route, which has not converged: after three iterations about 150
+  M1 and 540 M2 spacing faults stayed where they were, with the nets beside
+  new cells routed again or not. Where they lie is the next thing to find;
+  the route stage now writes the router's report after every iteration.
+  Repair, finish, GDS, sign-off and the own checks have not run on an ECO
+  database of the 1 GHz block.
 - CI with the ECO's bench and early sign-off: `.ci/run` on a clean clone of
   4493a53 with an empty HOME passed in 15 m 21 s at 4 threads and 4 sign-off
   jobs, beside R22's detailed route on 8 threads. It has not been timed on an
@@ -159,7 +166,8 @@ the start database, the netlist it was built from and the patch.
 | repair | `eco/patch_repair.tcl` | on extracted parasitics: flavor swaps first, sizing and buffers only if needed |
 | finish | `flow/finish.tcl` | release 1.0's finish: database, DEF, netlist, SPEF |
 
-What ran at this commit:
+What has run (the stages after the route have run only on a scratch
+database without a detailed route):
 
 - `signoff run signoff/scu_eco1.toml --only design,bench`: 16 of 16 bench
   items pass with the patched bench, which predicts every counter from the
