@@ -89,8 +89,8 @@ cells), and gave the same picture:
      - 547
      - 107
 
-So the M1 and M2 faults are not held in place by the kept wires of nearby
-nets. Their places were not known when this record was written, because the
+It was stopped in its third iteration. So the M1 and M2 faults are not held
+in place by the kept wires of nearby nets. Their places were not known when this record was written, because the
 router writes its report only at the end; the stage now writes it after
 every iteration (``-drc_report_iter_step 1``), so that the next run shows
 where they are.
