@@ -95,6 +95,35 @@ router writes its report only at the end; the stage now writes it after
 every iteration (``-drc_report_iter_step 1``), so that the next run shows
 where they are.
 
+Where the faults lie
+--------------------
+
+A third route of the same database, stopped after three iterations (the
+router's report after each), left 1,811 faults after iteration 2: M2 metal
+spacing 534, M2 and M3 rechecks 360, M3 metal spacing 164, M1 metal spacing
+158, M2 end-of-line keep-out 132, M3 shorts 95. By place, 672 lie along the
+south edge (the output tags, where the tag gates' ``scan_en`` net was split),
+617 in the configuration registers' region (the new cells), 166 in the
+scheduler's column at the west edge and 356 elsewhere. By net, 488 pair a
+clock net with a supply rail, 213 involve a clock net, 196 a supply rail
+alone and 365 one of the patch's own nets:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: net:u_sched.g_entry\[12\].entry_clock net:VSS
+   	bbox = (14.4720, 31.3290) - (14.5080, 31.3470) on Layer M1
+   violation type: Metal Spacing
+   	srcs: net:VDD net:clknet_0_u_sched.g_entry\[22\].entry_clock
+   	bbox = (13.6210, 29.9340) - (13.6670, 29.9610) on Layer M2
+
+The clock nets keep their wires, and the rails are not routed, so the
+router can mend neither side of those 700 faults. Why it reports them at
+the scheduler's entry gates, far from any new cell, is not known yet: the
+``scan_en`` tree, which the stage routes again in full to avoid DRT-1231,
+passes every entry gate's ``SE`` pin, so the next trial routes only the
+changed nets and takes each DRT-1231 pin's net as it comes.
+
 Status
 ------
 
