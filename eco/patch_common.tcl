@@ -207,8 +207,19 @@ proc make_room_and_place {insts} {
 # their guides, and lose their old wires. Detailed route keeps the wires of every net that has no
 # guide. The incremental global route (-start_incremental) routed none of the changed nets, since
 # it only sees changes made after it starts.
+# How the patch is routed. R22 routed only the changed nets and their neighbours (mode
+# incremental): the detailed route kept about 700 M1 and M2 spacing faults through every iteration,
+# most of them between kept clock wires and the supply rails, which the router may not move. Mode
+# full destroys every signal and clock wire and routes the block again along a new global route,
+# as release 1.0's closure ECO (flow/eco.tcl) did; cells, pins and the power grid stay.
+set eco_route_mode full
+
 proc route_changed_nets {stem} {
-  global build_dir
+  global build_dir eco_route_mode fill_cells
+  if {$eco_route_mode eq "full"} {
+    route_whole_block $stem
+    return
+  }
   set block [ord::get_db_block]
   set fillers {}
   foreach flavor {R L SL} {
@@ -315,6 +326,34 @@ proc route_changed_nets {stem} {
       puts "patch: $pin_name has no access point; its net [[$iterm getNet] getName] is routed again"
     }
   }
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+  }
+  puts "patch: $violations routing violations"
+}
+
+# Fill every empty site as the flow does (decap cells too: every pin gets new access points), then
+# destroy every signal and clock wire and route the block again
+proc route_whole_block {stem} {
+  global build_dir fill_cells
+  set block [ord::get_db_block]
+  filler_placement $fill_cells
+  check_placement -verbose
+  route_setup
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "patch: $destroyed nets lose their wires; the block is routed again"
+  global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/${stem}_congestion.rpt
+  set drc_report $build_dir/reports/${stem}_drc.rpt
+  detailed_route -output_drc $drc_report -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
   set violations 0
   if {[file exists $drc_report]} {
     set file [open $drc_report]
