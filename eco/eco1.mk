@@ -100,12 +100,19 @@ $(ECO1_BUILD)/repair.inputs: $(ECO1_BUILD)/3_route.odb FORCE
 $(ECO1_BUILD)/9_eco.odb: $(ECO1_BUILD)/repair.inputs
 	$(call run_eco_stage,eco/patch_repair.tcl,$@,9_eco)
 
+# The last hold misses, buffered on extracted parasitics
+$(ECO1_BUILD)/hold.inputs: $(ECO1_BUILD)/9_eco.odb FORCE
+	$(call record_inputs,$(ECO1_BUILD)/9_eco.odb eco/patch_hold.tcl flow/extract.tcl $(ECO1_TCL) $(SDC))
+
+$(ECO1_BUILD)/9_hold.odb: $(ECO1_BUILD)/hold.inputs
+	$(call run_eco_stage,eco/patch_hold.tcl,$@,9_hold)
+
 # The release flow's own finish writes the final database, DEF, netlist and parasitics
-$(ECO1_BUILD)/finish.inputs: $(ECO1_BUILD)/9_eco.odb FORCE
-	$(call record_inputs,$(ECO1_BUILD)/9_eco.odb flow/finish.tcl $(ECO1_TCL) $(SDC))
+$(ECO1_BUILD)/finish.inputs: $(ECO1_BUILD)/9_hold.odb FORCE
+	$(call record_inputs,$(ECO1_BUILD)/9_hold.odb eco/patch_finish.tcl flow/finish.tcl $(ECO1_TCL) $(SDC))
 
 $(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/finish.inputs
-	$(call run_eco_stage,flow/finish.tcl,$@,final)
+	$(call run_eco_stage,eco/patch_finish.tcl,$@,final)
 
 $(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.v $(ECO1_BUILD)/final.spef: $(ECO1_BUILD)/final.odb
 

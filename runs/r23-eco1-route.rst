@@ -122,3 +122,130 @@ read back from the database with their wires kept, they are checked at the
 rule's double spacing against shapes that neither the router nor the ECO
 may move. 27 nm is above the layer's own 18 nm spacing. Attempt 2 was
 stopped in its third iteration.
+
+Attempt 3: kept clock nets without their non-default rule during the route
+--------------------------------------------------------------------------
+
+Attempt 3 takes the rule off the 398 nets that keep their wires, for the
+detailed route only, and puts it back after it; nets that are routed again
+keep theirs. Everything else is attempt 2's. The faults between kept wires
+and the rails went, and the router's iterations shortened from 15 to 20
+minutes to one or two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - violations
+     - 15,307
+     - 1,583
+     - 955
+     - 262
+     - 144
+     - 116
+     - 111
+     - 99
+     - 60
+     - 53
+     - 43
+     - 41
+   * - minutes
+     - 5.1
+     - 4.8
+     - 1.7
+     - 1.3
+     - 0.8
+     - 0.6
+     - 0.7
+     - 0.7
+     - 1.4
+     - 1.6
+     - 0.9
+     - 0.6
+
+Of the 41 left after iteration 11, 21 were M2 shorts or end-of-line faults
+between a new flop (``u_cfg.g_counter[*].count[*]``, ``count_event[2]``)
+and a kept wire that crosses its place: clock leaf nets
+(``clknet_leaf_297_clk_regs``, ``clknet_1_0__leaf_u_cfg.config_clk[0]``),
+``clkdelay_net_*`` and signals. The scan flops carry M2 shapes of their own,
+and the kept wire ran over fill. Neither side may move, so the route was
+stopped in iteration 12.
+
+Attempt 4: nets that cross a new cell routed again too (6d4aa8f)
+----------------------------------------------------------------
+
+Attempt 4 adds every net with a wire or via on M1 or M2 over a new cell's
+place to the nets routed again, clock nets included: 75 more nets, 6,374 in
+all (1,248 changed, 4,680 beside new cells, 75 crossing, 371 of the
+``scan_en`` tree). The detailed route converged in 17 iterations and 24 min
+27 s, with the stage at 1,612 s:
+
+.. code-block:: text
+
+   violations by iteration: 15105 1555 841 266 128 76 62 62 13 12 9 8 8 3 3 3 0
+   patch: 0 routing violations
+   DPL-0001 Placed 106696 filler instances.
+
+The last faults lay among the patch's own nets in the configuration
+registers' region, which the router could move. The fill and decap cells go
+back after the route (106,696 instances, against the 83,182 taken out and
+the 5,978 removed to make room, since the new fill pieces are smaller).
+
+Repair on attempt 4's route
+---------------------------
+
+On the extracted route the repair stage read setup -43.0 ps (TNS -586.6
+ps), hold -15.5 ps and 110 slew, capacitance or fanout violations at the
+slow corner and 27 at the fast one. The worst setup path,
+``u_cfg.output_low[6]`` to ``u_axi.m_axi_awaddr[36]``, launches 15.7 ps later
+than on the start database (338.9 to 354.6 ps): the configuration
+registers' clock now also drives the counters' gates. The slew violations
+sat on the patch's own nets (``eco1_g588/A1`` 372.6 ps against 320) and on
+``SE`` pins of the output cache (340.5 ps at ``u_ocache.bypass_q[161]``).
+182 swaps to faster flavors brought setup to +0.9 ps; 103 slew and hold
+buffers and a second route of this kind (7,422 nets, 29 iterations, no
+violation left) followed. The stage took 2,799 s and wrote:
+
+.. code-block:: text
+
+   patch_repair: setup -43.0 -> 0.8 ps, hold -15.5 -> -14.0 ps, electrical violations 110 -> 0 at slow, 27 -> 0 at fast
+   start  logic cell leakage at SS 357.8 uW; 62358 cells, SLVT 2.3%, LVT 5.7%, RVT 92.0%
+   eco    logic cell leakage at SS 372.3 uW; 63361 cells, SLVT 2.5%, LVT 5.9%, RVT 91.6%
+   patch: logic cells added: 1119, removed: 116, resized: 0, flavor changed: 179, moved: 0
+
+The 13 hold misses left (-14.0 ps at ``u_axi.r_data_in[208]``) are the
+paths from ``m_axi_rdata[*]`` through an input buffer, an AND2 and an AO21,
+whose capture clock arrives later than before.
+
+Wires lost in the repair stage
+------------------------------
+
+A sign-off run on the finish of that database (``--out`` of its own, not
+recorded) passed ``lock``, ``design``, ``size``, ``placement``,
+``structure``, ``frozen`` (11 of 11) and ``equiv`` (6 of 6), and failed
+``lvs``: 981 of 63,598 nets open, such as ``m_axi_araddr[5]`` (``output775/Y``
+does not reach its port). A script on the saved databases counted the
+signal nets of two or more pins without any wire: none in the start
+database and none in ``3_route.odb``, 981 in ``9_eco_rerouted.odb`` (the
+repair stage's database right after its route), 132 of them port nets, and
+none of the 981 with a route guide. They are scan and data nets of
+``u_axi`` and the MAC array's first columns, not among the nets that the
+repair's route destroyed. Which step removed their wires (the resizer's
+repairs or the detailed route, which may change nets without guides) is
+not known.
+
+The hold stage (``eco/patch_hold.tcl``) therefore counts every such net as
+changed and routes it with the new buffers' nets, and stops with an error
+if any net of two or more pins is left without wires.

@@ -162,9 +162,16 @@ the start database, the netlist it was built from and the patch.
 | compare | `eco/compare_netlists.py` | register by register against the released netlist: equal cone structures, else 8,192 random vectors; writes the cones to copy |
 | patch | `eco/patch_apply.tcl` | copies the changed cones into the routed database, removes what drives nothing, places the new cells beside their logic with every other cell locked |
 | clock and scan | `eco/patch_scan.tcl` | new gates at the configuration gates' depth with the same buffer levels, event flops on the nearest `clk` leaf, `scan_en` branches for the new pins, the output tag gates' branch split, the new flops spliced into the 16 chains |
-| route | `eco/patch_route.tcl` | slew and hold repair on the changed nets, then the changed nets, the `scan_en` tree and the nets beside new cells routed again; every other net keeps its wires |
-| repair | `eco/patch_repair.tcl` | on extracted parasitics: flavor swaps first, sizing and buffers only if needed |
-| finish | `flow/finish.tcl` | release 1.0's finish: database, DEF, netlist, SPEF |
+| route | `eco/patch_route.tcl` | slew and hold repair on the changed nets; every fill and decap cell out; the changed nets, the nets of cells within 2 um of a new cell, the nets whose wires cross a new cell on M1 or M2 and the `scan_en` tree routed again, every other net keeping its wires (kept clock nets without their non-default rule during the route only); fill back after the route |
+| repair | `eco/patch_repair.tcl` | on extracted parasitics: flavor swaps first, then slew and hold buffers, routed as in the route stage |
+| hold | `eco/patch_hold.tcl` | the last hold misses buffered on extracted parasitics; nets without wires routed; stops if any net of two or more pins has no wires |
+| finish | `eco/patch_finish.tcl` | release 1.0's `flow/finish.tcl` on the hold stage's database: database, DEF, netlist, SPEF |
+
+Why the route keeps the clock wires, takes the fill out and lifts the kept
+clock nets' non-default rule is in `runs/r23-eco1-route.rst`: routing the
+whole block again converged but moved flop arrivals by up to 27 ps, and
+the rule made the router read about 500 of the released clock wires as too
+close to the rails.
 
 What has run (the stages after the route have run only on a scratch
 database without a detailed route):
