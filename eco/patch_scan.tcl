@@ -70,6 +70,29 @@ while {1} {
   set net [[lindex [signal_pins [lindex $buffers 0] OUTPUT] 0] getNet]
 }
 puts "patch_scan: reference gate [plain_name $reference_gate] hangs on [$reference_clock getName] with [llength $levels] buffer levels ($levels)"
+# Split sinks into groups of at most leaf_fanout by place: cut the longer side of their bounding
+# box at the median, again and again
+set leaf_fanout 10
+proc split_sinks {sinks} {
+  global leaf_fanout
+  if {[llength $sinks] <= $leaf_fanout} {
+    return [list $sinks]
+  }
+  set xs [lmap iterm $sinks {lindex [centre [[$iterm getInst] getBBox]] 0}]
+  set ys [lmap iterm $sinks {lindex [centre [[$iterm getInst] getBBox]] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap iterm $sinks {list [lindex [centre [[$iterm getInst] getBBox]] $axis] $iterm}]
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+# R23's sign-off read a clock slew of 124 ps (limit 60) at the counter flops, because one buffer
+# of the last level drove all 36 sinks of a gate, spread over up to 48 um. The last level now has
+# one buffer for each group of at most leaf_fanout sinks, at the group's centre, so that the
+# level count stays the reference gate's.
 set clock_buffers 0
 foreach gate $new_gates {
   [$gate findITerm CLK] connect $reference_clock
@@ -77,8 +100,9 @@ foreach gate $new_gates {
   set sinks [loads_of $net]
   lassign [$gate getLocation] x y
   set level 0
-  foreach master $levels {
-    set name eco1_clkbuf_${level}_[regsub -all {[^A-Za-z0-9]+} [plain_name [$gate getName]] _]
+  set stem [regsub -all {[^A-Za-z0-9]+} [plain_name [$gate getName]] _]
+  foreach master [lrange $levels 0 end-1] {
+    set name eco1_clkbuf_${level}_$stem
     set buffer [add_cell $master $name $x $y]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
@@ -90,8 +114,35 @@ foreach gate $new_gates {
   }
   foreach iterm $sinks {
     $iterm disconnect
-    $iterm connect $net
   }
+  set group_index 0
+  foreach group [split_sinks $sinks] {
+    set cx 0
+    set cy 0
+    foreach iterm $group {
+      lassign [centre [[$iterm getInst] getBBox]] px py
+      incr cx $px
+      incr cy $py
+    }
+    set cx [expr {$cx / [llength $group]}]
+    set cy [expr {$cy / [llength $group]}]
+    if {[llength $levels]} {
+      set name eco1_clkbuf_${level}_${stem}_$group_index
+      set buffer [add_cell [lindex $levels end] $name $cx $cy]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      incr clock_buffers
+    } else {
+      set output $net
+    }
+    foreach iterm $group {
+      $iterm connect $output
+    }
+    incr group_index
+  }
+  puts "patch_scan: [plain_name [$gate getName]]: [llength $sinks] sinks on $group_index leaf buffers"
 }
 puts "patch_scan: $clock_buffers clock buffers below the new gates"
 
