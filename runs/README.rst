@@ -217,6 +217,15 @@ uncertainty. Figures from the signoff command are marked as such.
      - 0
      - in progress
      - 9,962 cells
+   * - `R23 <r23-eco1-route.rst>`_
+     - 681bcf3 to 9569729, Functional ECO 1 route, repair and hold stages on R22's start database, 14 threads
+     - routed (0 router violations), repaired and finished; sign-off read (not recorded): 24 checks pass, lvs, routing and parasitics fail on 981 nets that lost their wires, hold -3.1 signoff, clock slew 124.2 ps signoff at the counters
+     - +0.8 signoff
+     - 0.0
+     - -3.1 signoff
+     - 0
+     - pass (signoff, 52 windows)
+     - 9,979 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group

@@ -249,3 +249,46 @@ not known.
 The hold stage (``eco/patch_hold.tcl``) therefore counts every such net as
 changed and routes it with the new buffers' nets, and stops with an error
 if any net of two or more pins is left without wires.
+
+Sign-off read of the repaired database
+--------------------------------------
+
+The full sign-off run on the finish of the repaired database (before the
+hold stage existed; ``--out`` of its own, no record, so its last line is
+``SIGNOFF FAIL`` with ``record`` in error for want of a row) gave these
+verdicts, 24 checks passing:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  electrical   13 of 13 items passed   (worst slew 309.1 ps at SS, u_ocache.g_tag[87].tag[0]/SE; release 1.0: 319.5)
+   PASS  bench, coverage, mutants, gatesim, crossings, power, ir, grid, macros, sdc, constrained, exceptions
+   FAIL  lvs, routing, parasitics   981 nets open (the lost wires above)
+   FAIL  slack        hold/func/FF -3.1 ps (m_axi_rdata[208] to u_axi.r_data_in[208]), hold/func/TT -0.6 ps; setup/func/SS +0.8 ps
+   FAIL  clocks       slew/func/TT 124.2 ps (at most 60) at u_cfg.g_counter[1].count[24]/CLK; 119 of 11,741 pins over
+
+The clock slew is the patch's: the scan stage copied the reference gate's
+two buffer levels as a chain, so one BUFx12f drove all 35 flops of a
+counter, spread over up to 48 um. The scan stage now gives the last level
+one buffer for each group of at most 10 sinks, at the group's centre
+(4 per counter, 20 clock buffers in all; same level count).
+
+First hold stage
+----------------
+
+The hold stage's first run on the repaired database found 37 hold
+endpoints and inserted 42 buffers; with the 981 wireless nets it routed
+1,760 nets. Its detailed route went 8,959, 828, 421, 38, 28, 28, 13 and then
+stayed between 4 and 18 for 20 iterations (M2 shorts between routed nets
+and kept wires in the MAC array's first columns and ``u_axi``). It was
+stopped after iteration 26 at 4 faults, to start the chain again from the
+scan stage with the clock fix.
+
+Status
+------
+
+When this record was last written the chain was running again from the
+scan stage (9569729). Nothing of it has been signed off.

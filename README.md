@@ -17,7 +17,9 @@ channels kept for the SoC's buses hatched green.
 **Release 1.2 is in progress and not signed off**: Functional ECO 1, four
 read-only layer counters and `ID` 0x5C0A_0002 as an ECO on release 1.0's
 routed database (section Functional ECO 1 below). Its flow, patch and level
-`scu_eco1` have landed; the release run has not been made.
+`scu_eco1` have landed, and the ECO's route converges (R23); the ECO
+database has not yet passed sign-off, and the release run has not been
+made.
 
 **Release 1.1 is commit 3e01e50**: release 1.0 unchanged at 1 GHz, and the
 8533 speed grade (`clk` at 937.5 ps) signed off in run R19 (section Speed
@@ -114,31 +116,45 @@ Nothing in sign-off. What the block hands on as limits of its evidence:
 Release 1.2 (Functional ECO 1) is open:
 
 - `scu_eco1` is not signed off, and its release run has not been made.
-  The development run R22 (`runs/r22-eco1-dev.rst`) reached the ECO's
-  detailed route, which has not converged: after three iterations about 150
-  M1 and 540 M2 spacing faults stayed where they were, with the nets beside
-  new cells routed again or not. Where they lie is the next thing to find;
-  the route stage now writes the router's report after every iteration.
-  Repair, finish, GDS, sign-off and the own checks have not run on an ECO
-  database of the 1 GHz block.
+  Development run R23 (`runs/r23-eco1-route.rst`) made the ECO's route
+  converge: R22's route kept about 700 faults because the router checked the
+  released clock wires at their non-default rule's double spacing, and the
+  new flops' own M2 shapes shorted with kept wires that crossed their places.
+  The route stage now lifts the rule from the kept clock nets for the route
+  only, routes the nets that cross a new cell, takes the fill out during the
+  route and puts it back after, as release 1.0's closure ECO did. Routing the
+  whole block again (R23's first attempt) converged too but moved flop
+  arrivals by up to 27 ps and left setup at -75.8 ps.
+- A sign-off read of R23's repaired database (not recorded) passed 24
+  checks, `frozen`, `equiv`, `rtl`, `drc`, `electrical` and the function
+  group among them, and failed four ways:
+  - `lvs`, `routing` and `parasitics`: 981 nets without wires after the
+    repair stage, cause not known. The hold stage (`eco/patch_hold.tcl`)
+    routes such nets and stops if any is left.
+  - `slack`: hold -3.1 ps at FF on `m_axi_rdata[*]` into
+    `u_axi.r_data_in[*]`; setup +0.8 ps. The hold stage buffers these paths.
+  - `clocks`: 124.2 ps of clock slew (limit 60) at the counter flops. The
+    scan stage now splits the counter gates' last buffer level (9569729).
+  The chain was started again from the scan stage with these fixes; none of
+  them has yet been through a sign-off run.
+- Weakness found and kept: the hold stage's first route (before the clock
+  fix) stayed between 4 and 18 router faults for 20 iterations in the MAC
+  array's first columns, where the rerouted wireless nets meet kept wires.
 - CI with the ECO's bench and early sign-off: `.ci/run` on a clean clone of
   4493a53 with an empty HOME passed in 15 m 21 s at 4 threads and 4 sign-off
-  jobs, beside R22's detailed route on 8 threads. It has not been timed on an
-  idle machine at the default 8 threads.
-  The development run R22 is the only full run of the ECO stages so far.
-- The release run is split in two makes in one clean clone, because the
-  ECO's detailed route takes as long as a full route of the block (about 20
-  minutes an iteration, R22), so one `make signoff RECORD=1 RELEASE=1` of
-  the three levels would take about seven hours, more than a session allows.
-  The first make builds every level to GDS
-  (`make build/scu/final.gds build/scu/final.v build/scu_vt/final.gds build/scu_vt/final.v build/scu_eco1/final.gds build/scu_eco1/final.v`),
-  the second, `make signoff RECORD=1 RELEASE=1`, builds nothing more (every
-  stage reruns only when its inputs' content changes) and signs the three
-  levels off with a `--record` pass and a `--release` pass, runs the own
-  checks and builds and checks the hand-off views.
-- The `[frozen]` table of `scu_eco1` keeps V7, M8, V8 and M9; which signal
-  layers the ECO's route leaves unchanged is for the sign-off run to show,
-  and its `except` list may need the names that it prints.
+  jobs; the last CI of the previous session passed in 857 s.
+- The release run. With R23's route (27 min) and repair (47 min) the ECO
+  stages take about 2 h on 14 threads, so one `make signoff RECORD=1
+  RELEASE=1` of the three levels from a clean clone is estimated at about
+  six hours (R14's 4.2 h for two levels, plus the ECO and a second sign-off
+  pass). If the estimate holds when the ECO has signed off in development,
+  the release is one make; otherwise it is split as stated before: first
+  `make build/scu/final.gds build/scu/final.v build/scu_vt/final.gds build/scu_vt/final.v build/scu_eco1/final.gds build/scu_eco1/final.v`,
+  then `make signoff RECORD=1 RELEASE=1` in the same clone, which builds
+  nothing more.
+- The `[frozen]` table of `scu_eco1` keeps V7, M8, V8 and M9 (signal routes
+  use M2 to M7, so those layers may change) and lists the
+  116 removed cells by name; it passed in the sign-off read.
 
 ## Functional ECO 1 (release 1.2, in progress)
 
@@ -173,8 +189,7 @@ whole block again converged but moved flop arrivals by up to 27 ps, and
 the rule made the router read about 500 of the released clock wires as too
 close to the rails.
 
-What has run (the stages after the route have run only on a scratch
-database without a detailed route):
+What has run:
 
 - `signoff run signoff/scu_eco1.toml --only design,bench`: 16 of 16 bench
   items pass with the patched bench, which predicts every counter from the
@@ -182,8 +197,12 @@ database without a detailed route):
   the three survivors are release 1.0's, argued equivalent in
   `runs/f1-function-checks.rst`). The locked bench still passes on `scu`.
 - Trials on the 8533 grade's database (R21) fixed the counters' structure and
-  the route stage. A development run on a 1 GHz database (R22) is recorded in
-  `runs/r22-eco1-dev.rst`.
+  the route stage. Development runs on a 1 GHz database: R22
+  (`runs/r22-eco1-dev.rst`, the route did not converge) and R23
+  (`runs/r23-eco1-route.rst`: the route converged, the repaired database
+  was finished and read by sign-off, with the misses listed under Open).
+- On the patched RTL: `make eco1-four-state eco1-hit-latency` pass (hit
+  latency 11 cycles, limit 12).
 
 ## Speed grade 8533
 
