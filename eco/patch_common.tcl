@@ -380,7 +380,8 @@ proc route_changed_nets {stem} {
   route_setup
   set drc_report $build_dir/reports/${stem}_drc.rpt
   for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/${stem}_congestion.rpt
+    # The nets to route lose their wires before the global route: R23's repair stage ran it first
+    # and it gave 981 of them no guide, so the detailed route left them without wires
     set destroyed 0
     foreach net $dirty {
       if {[$net getWire] ne "NULL"} {
@@ -388,10 +389,20 @@ proc route_changed_nets {stem} {
         incr destroyed
       }
     }
+    global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/${stem}_congestion.rpt
     foreach net [$block getNets] {
       if {![dict exists $marked $net] && [$net getWire] ne "NULL"} {
         $net clearGuides
       }
+    }
+    set unguided {}
+    foreach net $dirty {
+      if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend unguided [$net getName]
+      }
+    }
+    if {[llength $unguided]} {
+      utl::error FLW 76 "[llength $unguided] nets to route have no global route: [lrange $unguided 0 9]"
     }
     # A kept clock net keeps its non-default rule (double spacing) in the router's checks, which
     # then reads its released wires as too close to the rails and to the clock gates' other pins:

@@ -250,6 +250,17 @@ The hold stage (``eco/patch_hold.tcl``) therefore counts every such net as
 changed and routes it with the new buffers' nets, and stops with an error
 if any net of two or more pins is left without wires.
 
+The cause was found afterwards by running the repair stage again on a copy
+of ``3_route.odb`` with the commands wrapped to count the nets without
+wires: 15 after ``repair_design`` and 103 after ``repair_timing`` (the new
+buffers' nets), 103 after the global route, and at the detailed route the
+7,422 nets to route, 981 of which had no guide. The global route ran while
+those nets still had their wires and gave them none; the route procedure
+then destroyed their wires and the detailed router, which routes only along
+guides, left them. The procedure now destroys the wires first, then routes
+globally, and stops (FLW-76) if a net to route has no guide; the same
+wrapped run then counted 0 such nets.
+
 Sign-off read of the repaired database
 --------------------------------------
 
@@ -291,4 +302,7 @@ Status
 ------
 
 When this record was last written the chain was running again from the
-scan stage (9569729). Nothing of it has been signed off.
+scan stage (9569729); its repair stage started with the corrected route
+procedure, so its route stage ran the old one (a later make rebuilds from
+the patch stage, since every stage reads ``eco/patch_common.tcl``). Nothing
+of it has been signed off.

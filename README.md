@@ -129,8 +129,11 @@ Release 1.2 (Functional ECO 1) is open:
   checks, `frozen`, `equiv`, `rtl`, `drc`, `electrical` and the function
   group among them, and failed four ways:
   - `lvs`, `routing` and `parasitics`: 981 nets without wires after the
-    repair stage, cause not known. The hold stage (`eco/patch_hold.tcl`)
-    routes such nets and stops if any is left.
+    repair stage. The route procedure ran the global route before it
+    destroyed the old wires of the nets to route, and 981 of them got no
+    guide; it now destroys them first and stops if a net to route has no
+    guide. The hold stage (`eco/patch_hold.tcl`) also routes any net left
+    without wires and stops if one remains.
   - `slack`: hold -3.1 ps at FF on `m_axi_rdata[*]` into
     `u_axi.r_data_in[*]`; setup +0.8 ps. The hold stage buffers these paths.
   - `clocks`: 124.2 ps of clock slew (limit 60) at the counter flops. The
