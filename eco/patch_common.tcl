@@ -101,6 +101,23 @@ proc read_start_database {dir} {
   close $file
 }
 
+# Take the current database as the reference of is_new_cell and changed_nets, so that a later
+# repair routes only what changed since this point; read_start_database gives the start back
+proc take_current_as_reference {} {
+  global start_cells start_nets
+  set block [ord::get_db_block]
+  set start_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set start_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set start_nets [$net getName] [net_signature $net]
+    }
+  }
+}
+
 proc is_new_cell {inst} {
   global start_cells
   return [expr {![dict exists $start_cells [$inst getName]]}]

@@ -30,16 +30,7 @@ puts [format "patch_hold: before, setup %.1f ps, hold %.1f ps" $setup_before $ho
 
 if {$hold_before < $eco_hold_margin_ps} {
   # The repaired database's cells and nets as the reference of this stage
-  set start_cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  set start_nets [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set start_nets [$net getName] [net_signature $net]
-    }
-  }
+  take_current_as_reference
   # The repair stage's database has nets of two or more pins without wires (R23: 981, among them
   # 132 port nets; the cause is not known). They count as changed here, so that they are routed.
   set unrouted 0

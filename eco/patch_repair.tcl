@@ -121,8 +121,12 @@ set hold_swaps [swap_paths min $eco_hold_margin_ps]
 puts [format "patch_repair: %d swaps to faster flavors, %d to slower; setup %.1f ps, hold %.1f ps" \
   $setup_swaps $hold_swaps [setup_wns] [sta::worst_slack -corner fast -min]]
 
-# Then sizing and buffers, which need the changed nets routed again
+# Then sizing and buffers, which need the changed nets routed again. The routed database stands
+# in for the start database meanwhile, so that only the new buffers' nets and their neighbours are
+# routed again: measured against the start, R23's second chain routed all 7,602 of the patch's
+# nets and neighbours again and lengthened net10148 from 117.9 to 145.5 um (setup -44 to -58 ps).
 if {[violators slow] || [violators fast] || [setup_wns] < 0 || [sta::worst_slack -corner fast -min] < 0} {
+  take_current_as_reference
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   set_case_analysis 0 [get_ports scan_en]
   if {[sta::worst_slack -corner slow -max] < 0} {
@@ -136,6 +140,7 @@ if {[violators slow] || [violators fast] || [setup_wns] < 0 || [sta::worst_slack
   restore_old_footprints
   make_room_and_place [new_cells]
   route_changed_nets eco_repair
+  read_start_database $build_dir
   write_db $build_dir/9_eco_rerouted.odb
   extract_and_read $build_dir/9_eco_rerouted.odb 9_eco_rerouted
 }

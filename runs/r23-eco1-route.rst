@@ -298,6 +298,33 @@ and kept wires in the MAC array's first columns and ``u_axi``). It was
 stopped after iteration 26 at 4 faults, to start the chain again from the
 scan stage with the clock fix.
 
+Second chain (9569729 and cecb0ca)
+-----------------------------------
+
+The chain ran again from the scan stage with the split leaf level (4 leaf
+buffers for each counter's 35 sinks). The route stage (old route procedure)
+routed 6,418 nets with no violation left in 1,705 s. The repair stage, with
+the corrected procedure, read setup -44.0 ps, hold -8.6 ps and 66 and 6
+electrical violations after the route; 174 swaps to faster flavors gave
++0.3 ps; then 126 slew and hold buffers and a route of 7,602 nets (0
+violations, no net without a guide) gave:
+
+.. code-block:: text
+
+   patch_repair: setup -44.0 -> -58.0 ps, hold -8.6 -> 2.5 ps, electrical violations 66 -> 123 at slow, 6 -> 91 at fast
+   patch: logic cells added: 1149, removed: 116, resized: 0, flavor changed: 174, moved: 0
+
+The worst setup path now runs from ``m_axi_arready`` through ``place10149``
+(BUFx3, 23 loads, 40.3 fF) into ``u_axi.m_axi_araddr[6]``. That net,
+``net10148``, is 117.9 um long in the start database and in the route
+stage's database, and 145.5 um after the repair stage routed it again as a
+neighbour of a new buffer. The repair stage measures "new" against the start
+database, so every route after the first routes all the patch's nets and
+their neighbours again (7,602 nets here), and each such route can lengthen
+release 1.0's critical nets. The hold stage already routes only what changed
+since the database it reads (556 nets). The repair stage now does the same
+through ``take_current_as_reference`` (after this chain; not yet run).
+
 Status
 ------
 
