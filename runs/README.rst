@@ -219,10 +219,10 @@ uncertainty. Figures from the signoff command are marked as such.
      - 9,962 cells
    * - `R23 <r23-eco1-route.rst>`_
      - 681bcf3 to 9569729, Functional ECO 1 route, repair and hold stages on R22's start database, 14 threads
-     - routed (0 router violations), repaired and finished; sign-off read (not recorded): 24 checks pass, lvs, routing and parasitics fail on 981 nets that lost their wires, hold -3.1 signoff, clock slew 124.2 ps signoff at the counters
-     - +0.8 signoff
-     - 0.0
-     - -3.1 signoff
+     - two chains routed (0 router violations), repaired and finished; sign-off reads (not recorded): first 24 checks pass (981 open nets, hold, counter clock slew fail), second 27 pass (setup and slew fail after the repair stage's wide route)
+     - -73.4 signoff (second chain)
+     - -380.9 (second chain, final report)
+     - +5.6 signoff (second chain)
      - 0
      - pass (signoff, 52 windows)
      - 9,979 cells

@@ -325,11 +325,48 @@ release 1.0's critical nets. The hold stage already routes only what changed
 since the database it reads (556 nets). The repair stage now does the same
 through ``take_current_as_reference`` (after this chain; not yet run).
 
+The hold stage then found 4 endpoints within its 5 ps margin, inserted 4 buffers
+and routed 556 nets (0 violations): ``patch_hold: setup -58.0 -> -57.7 ps,
+hold 2.5 -> 5.1 ps`` and ``every net of two or more pins has wires``.
+Finish and GDS followed (the ``final`` report: setup -57.7 ps, hold +5.1
+ps, 63,395 standard cells, 9,984 um2).
+
+Sign-off read of the second chain's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/scu_eco1.toml -j 14 --out`` (a folder of its own, no
+``--record``), 559 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL scu_eco1 (not signed off): 27 passed; failed: slack, electrical, record; not applicable: antenna, rebuilt, levels, faults
+   FAIL  slack        setup/func/SS: -0.073407 ns, m_axi_arready to u_axi.m_axi_araddr[6]$_DFFE_PP_/D; 26 of 24306 endpoints miss
+   FAIL  electrical   slew/func/SS: 108 pins over; worst _27654_/A1 0.3963 ns (at most 0.32); slew/func/FF: worst u_ocache.g_tag[87].tag[0]$_DFF_P_/SE 0.384 ns
+   ERROR record       runs/signoff.csv has no row for scu_eco1 (the run had no --record)
+   PASS  lvs, routing, parasitics, clocks (16 of 16), frozen (11 of 11), equiv, rtl, drc, gatesim, bench, coverage, mutants, crossings, power, ir, sdc, constrained, exceptions, corners, grid, macros, size, structure, placement, design, lock, goals
+   figures: setup_slack_ns=-0.073407 hold_slack_ns=0.00559 cell_area_um2=9984.1 power_mw=82.617
+
+The lost wires and the counters' clock slew are gone, and hold passes. What
+fails is what the repair stage's wide route did: setup on the
+``m_axi_arready`` paths and 108 slew misses at SS, among them the output
+tags' ``SE`` pins that R22's ``scan_en`` split had brought to 309.1 ps.
+
+Own checks on the same database, run by their scripts directly (the make
+targets would have rebuilt the chain, whose route procedure had changed):
+
+.. code-block:: text
+
+   scan_shift: 17 passed, 0 failed            (16 chains of 727 or 728 flops and the ring chain)
+   lockstep: PASS                             (patched RTL against build/scu_eco1/final.v)
+   measure: 10 passed, 0 failed
+   four_state: PASS, HIT LATENCY PASS (11 cycles, limit 12; on the patched RTL)
+   final  logic cell leakage at SS 373.3 uW; 63395 cells, SLVT 2.5%, LVT 5.9%, RVT 91.6%   (start 357.8 uW, SLVT 2.3%, RVT 92.0%)
+   logic cells added 1153, removed 116, resized 0, flavor changed 174, moved 0
+
 Status
 ------
 
-When this record was last written the chain was running again from the
-scan stage (9569729); its repair stage started with the corrected route
-procedure, so its route stage ran the old one (a later make rebuilds from
-the patch stage, since every stage reads ``eco/patch_common.tcl``). Nothing
-of it has been signed off.
+When this record was last written, a third chain was running from the patch
+stage with f5c1e8c, whose repair stage routes only what changed since the
+routed database. None of these databases has passed sign-off; the second
+chain's is the best so far (27 checks pass, setup -73.4 ps and slew fail).

@@ -125,21 +125,32 @@ Release 1.2 (Functional ECO 1) is open:
   route and puts it back after, as release 1.0's closure ECO did. Routing the
   whole block again (R23's first attempt) converged too but moved flop
   arrivals by up to 27 ps and left setup at -75.8 ps.
-- A sign-off read of R23's repaired database (not recorded) passed 24
-  checks, `frozen`, `equiv`, `rtl`, `drc`, `electrical` and the function
-  group among them, and failed four ways:
-  - `lvs`, `routing` and `parasitics`: 981 nets without wires after the
-    repair stage. The route procedure ran the global route before it
-    destroyed the old wires of the nets to route, and 981 of them got no
-    guide; it now destroys them first and stops if a net to route has no
-    guide. The hold stage (`eco/patch_hold.tcl`) also routes any net left
-    without wires and stops if one remains.
-  - `slack`: hold -3.1 ps at FF on `m_axi_rdata[*]` into
-    `u_axi.r_data_in[*]`; setup +0.8 ps. The hold stage buffers these paths.
-  - `clocks`: 124.2 ps of clock slew (limit 60) at the counter flops. The
-    scan stage now splits the counter gates' last buffer level (9569729).
-  The chain was started again from the scan stage with these fixes; none of
-  them has yet been through a sign-off run.
+- Sign-off reads of R23's databases (runs with an `--out` of their own, not
+  recorded):
+  - First chain: 24 checks pass, among them `frozen`, `equiv`, `rtl`, `drc`
+    and `electrical`. `lvs`, `routing` and `parasitics` fail on 981 nets
+    without wires. `slack` fails on hold (-3.1 ps), and `clocks` on 124.2 ps
+    of clock slew at the counter flops. The route procedure ran the global
+    route before it destroyed the old wires of the nets to route, so 981 of
+    them got no guide; it now destroys them first and stops if a net to
+    route has no guide. The scan stage now splits the counters' last clock
+    buffer level, and a hold stage (`eco/patch_hold.tcl`) buffers the last
+    hold misses.
+  - Second chain, with those fixes: `SIGNOFF FAIL scu_eco1: 27 passed;
+    failed: slack, electrical, record`. It fails on setup (-73.4 ps on
+    `m_axi_arready` into `u_axi.m_axi_araddr[*]`) and on 108 slew misses at
+    SS. `record` errs only because the run had no `--record`. `lvs`,
+    `routing`, `clocks`, `frozen`, `equiv`, `rtl`, `drc`, `gatesim` and the
+    function group pass, and hold passes at +5.6 ps. The repair stage caused
+    both misses: it routed all 7,602 of the patch's nets and neighbours again
+    and lengthened release 1.0's nets (`net10148` from 117.9 to 145.5 um).
+    It now routes only what changed since the routed database (f5c1e8c).
+    That has not yet been through a sign-off run.
+  - Own checks on the second chain's database: scan shift (17 of 17),
+    lockstep, measure (10 of 10), four-state and hit latency (11 cycles) all
+    pass. The Vt mix is SLVT 2.5%, LVT 5.9%, RVT 91.6%. Logic leakage at SS
+    is 373.3 uW against 357.8 uW at the start. 1,153 cells were added, 116
+    removed, none resized or moved.
 - Weakness found and kept: the hold stage's first route (before the clock
   fix) stayed between 4 and 18 router faults for 20 iterations in the MAC
   array's first columns, where the rerouted wireless nets meet kept wires.
