@@ -366,7 +366,13 @@ targets would have rebuilt the chain, whose route procedure had changed):
 Status
 ------
 
-When this record was last written, a third chain was running from the patch
-stage with f5c1e8c, whose repair stage routes only what changed since the
-routed database. None of these databases has passed sign-off; the second
+A third chain runs from the patch stage with f5c1e8c. Its route stage, now
+destroying the wires before the global route, routed 6,418 nets with no
+violation left in 1,078 s, but the repair stage read setup -59.4 ps, hold
+-7.9 ps and 109 and 76 electrical violations after it (the second chain's
+route, with the global route first: -44.0 ps, -8.6 ps, 66 and 6). 165 swaps
+to faster flavors gave +0.7 ps. The repair's route then took 1,853 nets
+(against 7,602), and stopped once on DRT-1231, so that it started again
+with one more net. When this record was last written that route was
+running. None of these databases has passed sign-off; the second
 chain's is the best so far (27 checks pass, setup -73.4 ps and slew fail).
