@@ -373,6 +373,14 @@ violation left in 1,078 s, but the repair stage read setup -59.4 ps, hold
 route, with the global route first: -44.0 ps, -8.6 ps, 66 and 6). 165 swaps
 to faster flavors gave +0.7 ps. The repair's route then took 1,853 nets
 (against 7,602), and stopped once on DRT-1231, so that it started again
-with one more net. When this record was last written that route was
-running. None of these databases has passed sign-off; the second
+with one more net. The stage ended:
+
+.. code-block:: text
+
+   patch_repair: setup -59.4 -> -2.2 ps, hold -7.9 -> 4.5 ps, electrical violations 109 -> 27 at slow, 76 -> 0 at fast
+   patch: logic cells added: 1132, removed: 116, resized: 0, flavor changed: 165, moved: 0
+
+against the second chain's -58.0 ps and 123 and 91 violations. When this
+record was last written the hold stage of the third chain was routing 545
+nets; its finish, GDS and a sign-off read had not run. None of these databases has passed sign-off; the second
 chain's is the best so far (27 checks pass, setup -73.4 ps and slew fail).

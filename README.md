@@ -145,7 +145,10 @@ Release 1.2 (Functional ECO 1) is open:
     both misses: it routed all 7,602 of the patch's nets and neighbours again
     and lengthened release 1.0's nets (`net10148` from 117.9 to 145.5 um).
     It now routes only what changed since the routed database (f5c1e8c).
-    That has not yet been through a sign-off run.
+    In a third chain, the repair stage's own report with that change read
+    setup -2.2 ps, hold +4.5 ps and 27 slew or capacitance violations at SS.
+    That chain had not reached finish or a sign-off run when the session
+    ended.
   - Own checks on the second chain's database: scan shift (17 of 17),
     lockstep, measure (10 of 10), four-state and hit latency (11 cycles) all
     pass. The Vt mix is SLVT 2.5%, LVT 5.9%, RVT 91.6%. Logic leakage at SS
