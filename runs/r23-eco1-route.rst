@@ -380,7 +380,9 @@ with one more net. The stage ended:
    patch_repair: setup -59.4 -> -2.2 ps, hold -7.9 -> 4.5 ps, electrical violations 109 -> 27 at slow, 76 -> 0 at fast
    patch: logic cells added: 1132, removed: 116, resized: 0, flavor changed: 165, moved: 0
 
-against the second chain's -58.0 ps and 123 and 91 violations. When this
-record was last written the hold stage of the third chain was routing 545
-nets; its finish, GDS and a sign-off read had not run. None of these databases has passed sign-off; the second
+against the second chain's -58.0 ps and 123 and 91 violations. Its hold
+stage routed 545 nets: ``patch_hold: setup -2.2 -> -2.3 ps, hold 4.5 -> 5.0
+ps`` and ``every net of two or more pins has wires``. When this record was
+last written its finish and GDS were running; no sign-off read of it had
+run. None of these databases has passed sign-off; the second
 chain's is the best so far (27 checks pass, setup -73.4 ps and slew fail).
