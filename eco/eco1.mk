@@ -95,7 +95,7 @@ $(ECO1_BUILD)/3_route.odb: $(ECO1_BUILD)/route.inputs
 	$(call run_eco_stage,eco/patch_route.tcl,$@,3_route)
 
 $(ECO1_BUILD)/repair.inputs: $(ECO1_BUILD)/3_route.odb FORCE
-	$(call record_inputs,$(ECO1_BUILD)/3_route.odb eco/patch_repair.tcl flow/extract.tcl $(ECO1_TCL) $(SDC))
+	$(call record_inputs,$(ECO1_BUILD)/3_route.odb eco/patch_repair.tcl eco/patch_swap.tcl flow/extract.tcl $(ECO1_TCL) $(SDC))
 
 $(ECO1_BUILD)/9_eco.odb: $(ECO1_BUILD)/repair.inputs
 	$(call run_eco_stage,eco/patch_repair.tcl,$@,9_eco)
@@ -107,9 +107,16 @@ $(ECO1_BUILD)/hold.inputs: $(ECO1_BUILD)/9_eco.odb FORCE
 $(ECO1_BUILD)/9_hold.odb: $(ECO1_BUILD)/hold.inputs
 	$(call run_eco_stage,eco/patch_hold.tcl,$@,9_hold)
 
+# The last setup and electrical misses: buffers where a driver cannot be swapped, then flavor swaps
+$(ECO1_BUILD)/close.inputs: $(ECO1_BUILD)/9_hold.odb FORCE
+	$(call record_inputs,$(ECO1_BUILD)/9_hold.odb eco/patch_close.tcl eco/patch_swap.tcl flow/extract.tcl $(ECO1_TCL) $(SDC))
+
+$(ECO1_BUILD)/9_close.odb: $(ECO1_BUILD)/close.inputs
+	$(call run_eco_stage,eco/patch_close.tcl,$@,9_close)
+
 # The release flow's own finish writes the final database, DEF, netlist and parasitics
-$(ECO1_BUILD)/finish.inputs: $(ECO1_BUILD)/9_hold.odb FORCE
-	$(call record_inputs,$(ECO1_BUILD)/9_hold.odb eco/patch_finish.tcl flow/finish.tcl $(ECO1_TCL) $(SDC))
+$(ECO1_BUILD)/finish.inputs: $(ECO1_BUILD)/9_close.odb FORCE
+	$(call record_inputs,$(ECO1_BUILD)/9_close.odb eco/patch_finish.tcl flow/finish.tcl $(ECO1_TCL) $(SDC))
 
 $(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/finish.inputs
 	$(call run_eco_stage,eco/patch_finish.tcl,$@,final)

@@ -5,6 +5,7 @@ source flow/report.tcl
 source flow/netlist.tcl
 source flow/route_setup.tcl
 source eco/patch_common.tcl
+source eco/patch_swap.tcl
 read_db $build_dir/3_route.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,96 +18,6 @@ read_start_database $build_dir
 
 extract_and_read $build_dir/3_route.odb 3_route
 report_stage eco_route
-
-# Worst setup slack with scan shift held off, as the flow judges it
-proc setup_wns {} {
-  set_case_analysis 0 [get_ports scan_en]
-  set slack [sta::worst_slack -corner slow -max]
-  unset_case_analysis [get_ports scan_en]
-  return $slack
-}
-
-proc violators {corner} {
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner
-  return [regexp -all -line {\(VIOLATED\)} [utl::teeStringEnd]]
-}
-
-# A logic cell that a flavor swap may change: no flop, clock gate, macro or clock-tree cell
-proc swappable {inst} {
-  set master [$inst getMaster]
-  if {[$inst isDoNotTouch] || [$master isSequential] || [$master isBlock]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 0
-    }
-  }
-  return [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName]]
-}
-
-proc swap_flavor {inst direction} {
-  set name [[$inst getMaster] getName]
-  regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavor
-  set order {R L SL}
-  set index [expr {[lsearch $order $flavor] + $direction}]
-  if {$index < 0 || $index > 2} {
-    return 0
-  }
-  set master [[ord::get_db] findMaster $stem[lindex $order $index]]
-  if {$master eq "NULL"} {
-    return 0
-  }
-  $inst swapMaster $master
-  return 1
-}
-
-# Swap the cells of each failing path by one flavor: faster on setup paths, slower on hold paths
-# where the cell has setup slack to give
-proc swap_paths {check margin_ps} {
-  set swaps 0
-  for {set round 0} {$round < 5} {incr round} {
-    if {$check eq "max"} {
-      set_case_analysis 0 [get_ports scan_en]
-      set ends [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max $margin_ps]
-    } else {
-      set ends [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max $margin_ps]
-    }
-    # Choose every cell first: a swap updates the timing graph, and the paths found before it
-    # must not be read after it
-    set pins [dict create]
-    foreach path_end $ends {
-      foreach pin [[$path_end path] pins] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst ne "NULL" && ![dict exists $pins $inst] && [swappable $inst]} {
-          dict set pins $inst $pin
-        }
-      }
-    }
-    set chosen {}
-    dict for {inst pin} $pins {
-      if {$check eq "max" || [get_property $pin slack_max] > 30.0} {
-        lappend chosen $inst
-      }
-    }
-    set round_swaps 0
-    foreach inst $chosen {
-      incr round_swaps [swap_flavor $inst [expr {$check eq "max" ? 1 : -1}]]
-    }
-    if {$check eq "max"} {
-      unset_case_analysis [get_ports scan_en]
-    }
-    incr swaps $round_swaps
-    if {[llength $ends] == 0 || $round_swaps == 0} {
-      break
-    }
-  }
-  return $swaps
-}
 
 set setup_before [setup_wns]
 set hold_before [sta::worst_slack -corner fast -min]

@@ -226,6 +226,15 @@ uncertainty. Figures from the signoff command are marked as such.
      - 0
      - pass (signoff, 52 windows)
      - 9,979 cells
+   * - `R24 <r24-eco1-close.rst>`_
+     - the close stage (``eco/patch_close.tcl``) on R23's third chain's hold database, 7 threads
+     - close stage, finish and GDS; sign-off read (not recorded): 29 checks pass, only ``record`` fails (no ``--record``)
+     - +0.35 signoff
+     - 0.0 (stage report)
+     - +7.0 signoff
+     - 0
+     - pass (signoff)
+     - 9,983 um2, 63,379 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group

@@ -1,0 +1,130 @@
+R24: Functional ECO 1, the close stage
+======================================
+
+R24 adds a stage between the hold stage and finish, ``eco/patch_close.tcl``,
+for what R23's third chain left: setup -2.3 ps and 15 slew violations at
+SS. It is a development run on the same working checkout and start database
+as R22 and R23, not the release run.
+
+Inputs
+------
+
+The close stage read R23's third chain's hold-stage database. That stage
+(8457a77's scripts, 14 threads) had written its routed database
+``9_hold_routed.odb`` and its reports when the session ended, but not yet
+``9_hold.odb``, which the stage writes from the same block after it reads
+the start database's records back (no change to the block). The close stage
+ran on a copy of ``9_hold_routed.odb`` in a folder of its own, on 7 threads,
+because a clean clone built release 1.0's levels on 8 threads beside it.
+Finish (``eco/patch_finish.tcl``) and the GDS write ran the same way, and
+their outputs were copied to ``build/scu_eco1`` for the sign-off read.
+
+What the hold stage left
+------------------------
+
+On the extracted database (the stage's own report):
+
+.. code-block:: text
+
+   patch_close: before, setup -2.3 ps, hold 5.0 ps, 15 and 0 electrical violations at slow and fast
+
+- Setup: ``pair_valid`` into ``u_pair_in.spare_out_row[7]``. The path runs
+  through three hold buffers that the repair stage put on ``input692``'s net
+  (``eco1_repair_83``, ``_84``, ``_93``) and then through ``_39576_``
+  (AND2x6, 49 loads) and ``place9302`` (54 loads).
+- Slew, limit 320 ps at SS:
+
+  - ``eco1_n399``, driven by ``u_cfg.g_counter[2].count[5]`` QN (SDFHx1):
+    20.3 fF of wire to five loads between x = 57 and 95 um, up to 372.9 ps;
+  - ``eco1_n39``, driven by ``u_cfg.g_counter[0].count[12]`` QN: 18.2 fF,
+    up to 337.0 ps;
+  - ``net11852`` of the ``scan_en`` tree (``place11853``, BUFx10 RVT, 70
+    loads): ``place11852/A`` 322.2 ps and two output tag ``SE`` pins at 321.2
+    and 320.9 ps, just over release 1.0's 319.5 ps after the tree was routed
+    again.
+
+A trial on a copy of the same database, with its extracted parasitics read
+at both corners, ran release 1.0's ``swap_faster_drivers`` (drivers of the
+violators one flavor faster). It cleared all 15, but two of its five swaps
+took the counter flops to LVT, which the flow's rule (flops RVT only) bars.
+``repair_design``, run after it in the same trial, warned ``EST-0027: no
+estimated parasitics. Using wire load models``, found 5 slew violations that
+the extracted timing did not have and buffered 4 nets. The repair stage
+calls ``repair_design`` the same way, which may be why its route left 27
+violations of the 109 it started from.
+
+What the stage does
+-------------------
+
+1. Each violating net whose driver may not change flavor (a flop, a clock
+   cell) or is SLVT already gets a ``BUFx4f_ASAP7_75t_R`` beside its driver
+   (``insert_buffer``, renamed ``eco1_close_N``). The buffers are legalised
+   with every other cell locked and routed as in the hold stage, with the
+   hold stage's database as the reference.
+2. The drivers of the remaining violators move one flavor faster.
+3. The cells of setup paths under the target move one flavor faster where
+   the worst hold slack through their pin on the path is above 15 ps (the
+   hold margin of 5 ps plus 10 ps).
+4. Any swapped cell on a hold path under 5 ps is swapped back.
+
+The stage prints what remains and does not stop on it.
+
+Result
+------
+
+.. code-block:: text
+
+   patch_close: 2 violating nets whose driver cannot be swapped get a buffer
+   patch: 2 cells legalised, 74 fill and decap cells removed within 1 um of them
+   patch: route attempt 1, 546 nets routed again, 544 of them had wires; ...
+   patch: 0 routing violations
+   patch_close: after the buffers, setup -2.2 ps, hold 5.1 ps, 3 and 0 electrical violations at slow and fast
+   patch_close: 1 drivers and 8 cells of setup paths swapped to faster flavors, 0 swapped back for hold
+   patch_close: setup -2.3 -> 0.4 ps, hold 5.0 -> 5.1 ps, electrical violations 15 -> 0 at slow, 0 -> 0 at fast
+   patch_close: every net of two or more pins has wires
+
+The detailed route took 21 min 24 s on 7 threads (iteration 0 started at
+7,528 faults). Finish reported setup +0.4 ps and hold +5.1 ps, 63,379
+standard cells and 9,983 um2.
+
+Sign-off read (not recorded)
+----------------------------
+
+``signoff run signoff/scu_eco1.toml -j 7 --out build/signoff_dev/close1``,
+932 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL scu_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for scu_eco1: run once with --record, and commit it
+   figures: ... cell_area_um2=9982.8 wire_length_um=4.8011e+05 power_mw=82.603 period_ns=1 setup_slack_ns=0.000352 hold_slack_ns=0.007037 ...
+
+Every check but ``record`` passes: ``slack`` (39 of 39; setup +0.35 ps,
+hold +7.0 ps), ``electrical`` (13 of 13), ``lvs``, ``routing``,
+``parasitics``, ``clocks`` (16 of 16), ``frozen`` (11 of 11), ``equiv``,
+``rtl``, ``drc``, ``gatesim``, ``bench``, ``coverage``, ``mutants``,
+``power``, ``ir`` and the rest. ``record`` errs because the run had no
+``--record``: the record belongs to the release run.
+
+Own checks on the same database, by their scripts directly:
+
+.. code-block:: text
+
+   scan_shift: 17 passed, 0 failed
+   lockstep: PASS
+   measure: 10 passed, 0 failed
+   logic  added 1137, removed 116, resized 0, flavor changed 171, moved 0
+   final  logic cell leakage at SS 371.4 uW; 63379 cells, SLVT 2.5%, LVT 5.9%, RVT 91.6%
+
+After the read
+--------------
+
+Setup passed by 0.35 ps at sign-off. The route of the release run (14
+threads) will not be this one, so the stage's setup target was raised from
+0 to 5 ps before the commit: paths under +5 ps get the guarded swaps. That
+change has not run as a stage. A trial of its swaps alone on the close
+stage's routed database (the driver swap, then paths under +5 ps with the
+same guard) swapped 166 cells and read setup +5.1 ps, hold +5.1 ps and no
+electrical violation at either corner, with nothing swapped back; the
+release run is its first run as a stage.

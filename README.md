@@ -17,9 +17,9 @@ channels kept for the SoC's buses hatched green.
 **Release 1.2 is in progress and not signed off**: Functional ECO 1, four
 read-only layer counters and `ID` 0x5C0A_0002 as an ECO on release 1.0's
 routed database (section Functional ECO 1 below). Its flow, patch and level
-`scu_eco1` have landed, and the ECO's route converges (R23); the ECO
-database has not yet passed sign-off, and the release run has not been
-made.
+`scu_eco1` have landed, and the ECO's route converges (R23). In development
+run R24 the ECO database passed every sign-off check but `record` (the run
+had no `--record`); the release run, which records it, has not been made.
 
 **Release 1.1 is commit 3e01e50**: release 1.0 unchanged at 1 GHz, and the
 8533 speed grade (`clk` at 937.5 ps) signed off in run R19 (section Speed
@@ -146,9 +146,19 @@ Release 1.2 (Functional ECO 1) is open:
     and lengthened release 1.0's nets (`net10148` from 117.9 to 145.5 um).
     It now routes only what changed since the routed database (f5c1e8c).
     In a third chain, the repair stage's own report with that change read
-    setup -2.2 ps, hold +4.5 ps and 27 slew or capacitance violations at SS.
-    That chain had not reached finish or a sign-off run when the session
-    ended.
+    setup -2.2 ps, hold +4.5 ps and 27 slew or capacitance violations at SS;
+    after its hold stage, setup -2.3 ps and 15 slew violations.
+  - R24 (`runs/r24-eco1-close.rst`): a close stage (`eco/patch_close.tcl`)
+    on the third chain's hold database buffered the two violating nets
+    driven by counter flops, which stay RVT, and swapped one driver and 8
+    cells of setup paths to faster flavors: setup +0.4 ps, hold +5.1 ps, no
+    electrical violation in its own report. Sign-off read: `SIGNOFF FAIL
+    scu_eco1: 29 passed; failed: record`, with setup +0.35 ps and hold
+    +7.0 ps; `record` fails only because the run had no `--record`. Scan
+    shift (17 of 17), lockstep and measure (10 of 10) pass on it. The stage
+    ran on 7 threads beside a release 1.0 build; the release chain runs it
+    on 14, with a setup target raised from 0 to 5 ps after the read (not
+    yet run).
   - Own checks on the second chain's database: scan shift (17 of 17),
     lockstep, measure (10 of 10), four-state and hit latency (11 cycles) all
     pass. The Vt mix is SLVT 2.5%, LVT 5.9%, RVT 91.6%. Logic leakage at SS
@@ -198,7 +208,8 @@ the start database, the netlist it was built from and the patch.
 | route | `eco/patch_route.tcl` | slew and hold repair on the changed nets; every fill and decap cell out; the changed nets, the nets of cells within 2 um of a new cell, the nets whose wires cross a new cell on M1 or M2 and the `scan_en` tree routed again, every other net keeping its wires (kept clock nets without their non-default rule during the route only); fill back after the route |
 | repair | `eco/patch_repair.tcl` | on extracted parasitics: flavor swaps first, then slew and hold buffers, routed as in the route stage |
 | hold | `eco/patch_hold.tcl` | the last hold misses buffered on extracted parasitics; nets without wires routed; stops if any net of two or more pins has no wires |
-| finish | `eco/patch_finish.tcl` | release 1.0's `flow/finish.tcl` on the hold stage's database: database, DEF, netlist, SPEF |
+| close | `eco/patch_close.tcl` | on extracted parasitics: a buffer beside each violator's driver that may not change flavor (the counter flops stay RVT), routed as in the route stage; then flavor swaps of the other violators' drivers and of the cells of failing setup paths whose hold slack is more than 15 ps, and any swap that leaves a hold path under 5 ps taken back; prints what remains |
+| finish | `eco/patch_finish.tcl` | release 1.0's `flow/finish.tcl` on the close stage's database: database, DEF, netlist, SPEF |
 
 Why the route keeps the clock wires, takes the fill out and lifts the kept
 clock nets' non-default rule is in `runs/r23-eco1-route.rst`: routing the
