@@ -170,15 +170,24 @@ Release 1.2 (Functional ECO 1) is open:
 - CI with the ECO's bench and early sign-off: `.ci/run` on a clean clone of
   4493a53 with an empty HOME passed in 15 m 21 s at 4 threads and 4 sign-off
   jobs; the last CI of the previous session passed in 857 s.
-- The release run. With R23's route (27 min) and repair (47 min) the ECO
-  stages take about 2 h on 14 threads, so one `make signoff RECORD=1
-  RELEASE=1` of the three levels from a clean clone is estimated at about
-  six hours (R14's 4.2 h for two levels, plus the ECO and a second sign-off
-  pass). If the estimate holds when the ECO has signed off in development,
-  the release is one make; otherwise it is split as stated before: first
-  `make build/scu/final.gds build/scu/final.v build/scu_vt/final.gds build/scu_vt/final.v build/scu_eco1/final.gds build/scu_eco1/final.v`,
-  then `make signoff RECORD=1 RELEASE=1` in the same clone, which builds
-  nothing more.
+- The release run is split, and runs in the clean clone
+  `/var/cache/scu-release-1.2` of this machine. One make of the three
+  levels is estimated at about six hours (R14's 4.2 h for two levels, the
+  ECO's stages at about 1.5 h on 14 threads and a second sign-off pass), and
+  a session ends at eight, so one make started after the ECO signs off in
+  development cannot end in the session. The split:
+  1. `make build/scu/final.gds build/scu/final.v build/scu_vt/final.gds build/scu_vt/final.v`
+     in a clone of 8457a77 (started at 04:58 UTC, 8 threads): release 1.0's
+     two levels, which no later commit changes (their stages' input records
+     hash every input; a changed input would print `make: inputs of ...
+     changed` and run the stage again).
+  2. The same clone moved to the release commit, then one
+     `make signoff RECORD=1 RELEASE=1`: the ECO's stages from the patched
+     RTL to GDS, a `--record` and a `--release` pass on all three levels, the
+     own checks of each, and the hand-off views with their check.
+
+  The release record will give both commits, the wall time of each stage
+  and the verdict lines.
 - The `[frozen]` table of `scu_eco1` keeps V7, M8, V8 and M9 (signal routes
   use M2 to M7, so those layers may change) and lists the
   116 removed cells by name; it passed in the sign-off read.
