@@ -129,17 +129,7 @@ if {$setup_after < 0 || $hold_after < 0 || $slow_after || $fast_after} {
 }
 
 # Every net of two or more pins must still have wires
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
-      [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  utl::error FLW 75 "[llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
-}
-puts "patch_close: every net of two or more pins has wires"
+require_wires patch_close
 
 report_stage 9_close
 set file [open $build_dir/reports/eco_close_leakage.txt w]

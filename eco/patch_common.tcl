@@ -579,3 +579,24 @@ proc report_cell_changes {file_name} {
   }
   close $file
 }
+
+# Signal and clock nets of two or more pins that have no wires
+proc nets_without_wires {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+# Stop if any net of two or more pins has no wires
+proc require_wires {stage} {
+  set unrouted [lmap net [nets_without_wires] {$net getName}]
+  if {[llength $unrouted]} {
+    utl::error FLW 75 "[llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
+  }
+  puts "$stage: every net of two or more pins has wires"
+}

@@ -34,12 +34,9 @@ if {$hold_before < $eco_hold_margin_ps} {
   # The repair stage's database has nets of two or more pins without wires (R23: 981, among them
   # 132 port nets; the cause is not known). They count as changed here, so that they are routed.
   set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
-        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      dict set start_nets [$net getName] unrouted
-      incr unrouted
-    }
+  foreach net [nets_without_wires] {
+    dict set start_nets [$net getName] unrouted
+    incr unrouted
   }
   puts "patch_hold: $unrouted nets of two or more pins have no wires and are routed"
   repair_timing -hold -hold_margin $eco_hold_margin_ps -skip_buffer_removal
@@ -53,17 +50,7 @@ if {$hold_before < $eco_hold_margin_ps} {
 }
 
 # Every net of two or more pins must have wires now
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
-      [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  utl::error FLW 75 "[llength $unrouted] nets have no wires: [lrange $unrouted 0 9]"
-}
-puts "patch_hold: every net of two or more pins has wires"
+require_wires patch_hold
 
 set_case_analysis 0 [get_ports scan_en]
 set setup_after [sta::worst_slack -corner slow -max]
