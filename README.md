@@ -170,24 +170,20 @@ Release 1.2 (Functional ECO 1) is open:
 - CI with the ECO's bench and early sign-off: `.ci/run` on a clean clone of
   4493a53 with an empty HOME passed in 15 m 21 s at 4 threads and 4 sign-off
   jobs; the last CI of the previous session passed in 857 s.
-- The release run is split, and runs in the clean clone
-  `/var/cache/scu-release-1.2` of this machine. One make of the three
-  levels is estimated at about six hours (R14's 4.2 h for two levels, the
-  ECO's stages at about 1.5 h on 14 threads and a second sign-off pass), and
-  a session ends at eight, so one make started after the ECO signs off in
-  development cannot end in the session. The split:
-  1. `make build/scu/final.gds build/scu/final.v build/scu_vt/final.gds build/scu_vt/final.v`
-     in a clone of 8457a77 (started at 04:58 UTC, 8 threads): release 1.0's
-     two levels, which no later commit changes (their stages' input records
-     hash every input; a changed input would print `make: inputs of ...
-     changed` and run the stage again).
-  2. The same clone moved to the release commit, then one
-     `make signoff RECORD=1 RELEASE=1`: the ECO's stages from the patched
-     RTL to GDS, a `--record` and a `--release` pass on all three levels, the
-     own checks of each, and the hand-off views with their check.
-
-  The release record will give both commits, the wall time of each stage
-  and the verdict lines.
+- The release run has not been made. It is planned as the issue asks: one
+  uninterrupted `make signoff RECORD=1 RELEASE=1` in a clean clone of one
+  commit, started at the start of a session. The estimate is about 6.2 h on
+  this machine (R14's stages for `scu` and `scu_vt`, 3.3 h on 8 threads;
+  the ECO's stages, about 1.6 h on 14 threads; two sign-off passes of three
+  levels, own checks and hand-off views, about 1.3 h), inside a session of
+  eight hours.
+- A split release run was tried and abandoned. Release 1.0's two levels
+  were built in a clean clone of 8457a77 on 8 threads, to take the ECO's
+  stages and sign-off at the release commit afterwards. Its detailed route
+  was killed by the kernel for lack of memory (27.4 GB resident) 1 h 24 min
+  in, while a development ECO stage routed beside it (about 25 GB): the
+  machine has 47 GB. A detailed route of the block and one of the ECO do not
+  fit side by side; the runs are kept one at a time.
 - The `[frozen]` table of `scu_eco1` keeps V7, M8, V8 and M9 (signal routes
   use M2 to M7, so those layers may change) and lists the
   116 removed cells by name; it passed in the sign-off read.
