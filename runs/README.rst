@@ -227,9 +227,9 @@ uncertainty. Figures from the signoff command are marked as such.
      - pass (signoff, 52 windows)
      - 9,979 cells
    * - `R24 <r24-eco1-close.rst>`_
-     - the close stage (``eco/patch_close.tcl``) on R23's third chain's hold database, 7 threads
-     - close stage, finish and GDS; sign-off read (not recorded): 29 checks pass, only ``record`` fails (no ``--record``)
-     - +0.35 signoff
+     - 9d50c0a (close stage on R23's third chain's hold database, 7 threads), then 3c9de0c (the whole ECO chain, 14 threads)
+     - finished and GDS; sign-off reads (not recorded) of both: 29 checks pass, only ``record`` fails (no ``--record``)
+     - +5.1 signoff (3c9de0c; +0.35 at 9d50c0a)
      - 0.0 (stage report)
      - +7.0 signoff
      - 0

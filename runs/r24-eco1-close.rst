@@ -117,8 +117,8 @@ Own checks on the same database, by their scripts directly:
    logic  added 1137, removed 116, resized 0, flavor changed 171, moved 0
    final  logic cell leakage at SS 371.4 uW; 63379 cells, SLVT 2.5%, LVT 5.9%, RVT 91.6%
 
-After the read
---------------
+After the read (9d50c0a)
+------------------------
 
 Setup passed by 0.35 ps at sign-off. The route of the release run (14
 threads) will not be this one, so the stage's setup target was raised from
@@ -128,3 +128,81 @@ stage's routed database (the driver swap, then paths under +5 ps with the
 same guard) swapped 166 cells and read setup +5.1 ps, hold +5.1 ps and no
 electrical violation at either corner, with nothing swapped back; the
 release run is its first run as a stage.
+
+The whole chain on 14 threads (3c9de0c)
+---------------------------------------
+
+A 7-thread run of the close stage with the 5 ps target was stopped in its
+route, because a release build's detailed route beside it had been killed
+by the kernel for lack of memory (README, Open). The whole ECO chain then
+ran as the release run will run it, ``make build/scu_eco1/final.gds
+build/scu_eco1/final.v`` on 14 threads in the working checkout at 3c9de0c,
+alone on the machine, from the patch stage (the patch's common procedures
+had changed) on the same start database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+     - the stage's report
+   * - patch
+     - 75
+     - 888 cells created, 116 removed
+   * - clock and scan
+     - 25
+     - 4 clock gates, 144 flops, 20 clock buffers
+   * - route
+     - 1,050
+     - 0 routing violations
+   * - repair
+     - 1,803
+     - setup -59.4 -> -2.2 ps, hold -7.9 -> 4.5 ps, electrical 109 -> 27 at slow, 76 -> 0 at fast
+   * - hold
+     - 1,109
+     - setup -2.2 -> -2.3 ps, hold 4.5 -> 5.0 ps
+   * - close
+     - 1,127
+     - setup -2.3 -> 5.1 ps, hold 5.0 -> 5.1 ps, electrical 15 -> 0 at slow, 0 -> 0 at fast
+   * - finish
+     - 137
+     - setup +5.1 ps, hold +5.1 ps, 63,379 standard cells, 9,983 um2
+
+The repair and hold stages repeated the third chain's figures exactly (the
+swap procedures moved to ``eco/patch_swap.tcl`` without a change of
+behaviour). The close stage buffered the same two nets and swapped 1 driver
+and 166 cells of setup paths, with none swapped back; its detailed route
+took 12 min 4 s (peak 26.7 GB).
+
+Sign-off read (not recorded), ``signoff run signoff/scu_eco1.toml -j 14
+--out build/signoff_dev/chain4``, 540 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL scu_eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=9982.8 wire_length_um=4.8011e+05 power_mw=82.607 period_ns=1 setup_slack_ns=0.005101 hold_slack_ns=0.007037 ...
+
+- ``slack``: setup +5.1 ps at SS
+  (``u_mac_array.g_band[2].g_column[1].u_column/product_q[3]`` to
+  ``sum[18]``), hold +7.0 ps.
+- ``electrical``: worst slew 316.6 ps at SS, on the ``SI`` pin of
+  ``u_mac_array.g_band[0].g_column[0].u_column/product_q[21]``; the tags'
+  ``SE`` branch (``place11852/A``) reads 304.2 ps at FF.
+- ``frozen``: 0 changes of ports, placement, clock tree, pins, pin order,
+  outline, V7, M8, V8 and M9, and no name of ``except`` left unmatched.
+- ``clocks``: clock slew 48.6 ps at the counter flops (limit 60); port
+  skew within 17.4 ps at SS.
+- Coverage 100% of lines, 99.4% of branches; mutants 96.7% and 90%.
+- IR drop 1.75% VDD, 1.85% VSS; power 82.61 mW on the workload at TT.
+- ``record`` errs because the run had no ``--record``.
+
+ECO figures (``eco/patch_close.tcl``'s reports):
+
+.. code-block:: text
+
+   logic  added 1137, removed 116, resized 0, flavor changed 329, moved 0
+   final  logic cell leakage at SS 379.6 uW; 63379 cells, SLVT 2.6%, LVT 5.9%, RVT 91.5%   (start 357.8 uW)
+
+The target of 5 ps cost 8.2 uW of leakage at SS against the target of 0
+(371.4 uW in the 7-thread read above).
+

@@ -18,8 +18,10 @@ channels kept for the SoC's buses hatched green.
 read-only layer counters and `ID` 0x5C0A_0002 as an ECO on release 1.0's
 routed database (section Functional ECO 1 below). Its flow, patch and level
 `scu_eco1` have landed, and the ECO's route converges (R23). In development
-run R24 the ECO database passed every sign-off check but `record` (the run
-had no `--record`); the release run, which records it, has not been made.
+run R24 the whole ECO chain, run as the release run will run it, gave a
+database that passed every sign-off check but `record` (the run had no
+`--record`): setup +5.1 ps, hold +7.0 ps. The release run, which records
+and releases it, has not been made.
 
 **Release 1.1 is commit 3e01e50**: release 1.0 unchanged at 1 GHz, and the
 8533 speed grade (`clk` at 937.5 ps) signed off in run R19 (section Speed
@@ -156,9 +158,16 @@ Release 1.2 (Functional ECO 1) is open:
     scu_eco1: 29 passed; failed: record`, with setup +0.35 ps and hold
     +7.0 ps; `record` fails only because the run had no `--record`. Scan
     shift (17 of 17), lockstep and measure (10 of 10) pass on it. The stage
-    ran on 7 threads beside a release 1.0 build; the release chain runs it
-    on 14, with a setup target raised from 0 to 5 ps after the read (not
-    yet run).
+    ran on 7 threads beside a release 1.0 build.
+  - R24, whole chain (3c9de0c, 14 threads, as the release run will run it;
+    1.5 h from the patch stage to GDS): the close stage with its setup
+    target raised to 5 ps swapped 1 driver and 166 path cells and read
+    setup +5.1 ps. Sign-off read: `SIGNOFF FAIL scu_eco1: 29 passed;
+    failed: record`; setup +5.1 ps, hold +7.0 ps, worst slew 316.6 ps,
+    clock slew 48.6 ps, `frozen` with 0 changes outside the list. Logic
+    leakage at SS 379.6 uW against 357.8 uW at the start; Vt mix SLVT 2.6%,
+    LVT 5.9%, RVT 91.5%; 1,137 cells added, 116 removed, none resized or
+    moved.
   - Own checks on the second chain's database: scan shift (17 of 17),
     lockstep, measure (10 of 10), four-state and hit latency (11 cycles) all
     pass. The Vt mix is SLVT 2.5%, LVT 5.9%, RVT 91.6%. Logic leakage at SS
