@@ -206,3 +206,22 @@ ECO figures (``eco/patch_close.tcl``'s reports):
 The target of 5 ps cost 8.2 uW of leakage at SS against the target of 0
 (371.4 uW in the 7-thread read above).
 
+Own checks on the same database, ``make eco1-checks`` (exit 0):
+
+.. code-block:: text
+
+   four_state: PASS
+   hit_latency: maximum 11 cycles, limit 12
+   scan_shift: 17 passed, 0 failed          (16 chains of 727 or 728 flops on clk, 100 on ring_clk)
+   lockstep: PASS
+   measure: 10 passed, 0 failed             (SLVT 2.6%, RVT 91.5%, LVT 5.9% of 63,379 cells; utilization 55.9%)
+
+Hand-off views of the same database, ``make handoff handoff-check`` with
+``HANDOFF_REFERENCE_LEF`` from ``scu_vt`` (release 1.0's pins), exit 0:
+
+.. code-block:: text
+
+   handoff-check: PASS 888 of 888 reference pins compared on direction, use, layer and rectangle
+   handoff-check: 58 passed, 0 failed
+   handoff-check: self-test passed
+

@@ -167,7 +167,10 @@ Release 1.2 (Functional ECO 1) is open:
     clock slew 48.6 ps, `frozen` with 0 changes outside the list. Logic
     leakage at SS 379.6 uW against 357.8 uW at the start; Vt mix SLVT 2.6%,
     LVT 5.9%, RVT 91.5%; 1,137 cells added, 116 removed, none resized or
-    moved.
+    moved. `make eco1-checks` passes (four-state, hit latency 11, scan
+    shift 17 of 17, lockstep, measure 10 of 10), and `make handoff
+    handoff-check` passes 58 of 58 with all 888 pins equal to release
+    1.0's.
   - Own checks on the second chain's database: scan shift (17 of 17),
     lockstep, measure (10 of 10), four-state and hit latency (11 cycles) all
     pass. The Vt mix is SLVT 2.5%, LVT 5.9%, RVT 91.6%. Logic leakage at SS
