@@ -225,3 +225,23 @@ Hand-off views of the same database, ``make handoff handoff-check`` with
    handoff-check: 58 passed, 0 failed
    handoff-check: self-test passed
 
+The release bars on the 1 GHz levels, a preview
+-----------------------------------------------
+
+The release bars had never run on ``scu`` and ``scu_vt``. On the working
+checkout's databases of both levels (release 1.0's scripts, rebuilt in
+R22), ``signoff run signoff/scu.toml --release`` and the same for
+``scu_vt`` (``-j 8``, folders of their own):
+
+.. code-block:: text
+
+   SIGNOFF FAIL scu (not signed off): 27 passed; failed: drc, lvs; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL scu_vt (not signed off): 28 passed; failed: drc, lvs; not applicable: antenna, rebuilt, levels, faults
+
+``drc`` and ``lvs`` erred only because those checkouts' GDS files had not
+been written (``files.gds: there is no file build/scu/final.gds``). With
+the GDS written by ``flow/gds.py``, ``--only drc,lvs`` (a release run may
+not take ``--only``) passed on both: ``lvs`` 7 of 7, ``drc`` 3 of 3.
+``record`` passed on both against R14's rows. These are previews, not
+verdicts: the release run makes the verdicts.
+

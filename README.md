@@ -189,6 +189,10 @@ Release 1.2 (Functional ECO 1) is open:
   the ECO's stages, about 1.6 h on 14 threads; two sign-off passes of three
   levels, own checks and hand-off views, about 1.3 h), inside a session of
   eight hours.
+- A preview of the release bars on the working checkout's `scu` and
+  `scu_vt` databases passed every check with `--release` but `drc` and
+  `lvs`, which erred because those checkouts had no GDS; with the GDS
+  written, both passed in a run of their own (`runs/r24-eco1-close.rst`).
 - A split release run was tried and abandoned. Release 1.0's two levels
   were built in a clean clone of 8457a77 on 8 threads, to take the ECO's
   stages and sign-off at the release commit afterwards. Its detailed route
