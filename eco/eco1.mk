@@ -34,7 +34,7 @@ define run_eco_stage
 endef
 
 .PHONY: eco1-tree eco1 eco1-gds eco1-checks eco1-scan-shift eco1-lockstep eco1-measure eco1-four-state \
-  eco1-hit-latency
+  eco1-hit-latency eco1-picture
 
 eco1: $(ECO1_BUILD)/final.odb
 eco1-gds: $(ECO1_BUILD)/final.gds
@@ -129,6 +129,11 @@ $(ECO1_BUILD)/gds.inputs: $(ECO1_BUILD)/final.def FORCE
 $(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/gds.inputs
 	@echo "make: flow/gds.py -> $@"
 	@$(KLAYOUT_PYTHON) flow/gds.py scu $(ECO1_BUILD)/final.def $@ 2>&1 | tee $(ECO1_LOGS)/gds.log | grep '^gds: '
+
+# The routed ECO block by flavor, as flow/picture.py draws it, with the ECO's new cells in magenta
+eco1-picture: $(ECO1_BUILD)/final.def
+	klayout -zz -r flow/picture.py -rd def_file=$(ECO1_BUILD)/final.def -rd png_file=$(ECO1_BUILD)/reports/final.png \
+	  -rd "highlight=eco1_* u_cfg.g_counter* u_cfg.count_event*"
 
 # Own checks: chains on the ECO netlist, lockstep of the patched RTL against it, the targets that
 # signoff does not measure, and four-state and hit latency on the patched RTL

@@ -48,6 +48,51 @@ for index in layout.layer_indexes():
     node.transparent = True
     view.insert_layer(view.end_layers(), node)
 
+# Optionally mark the cells whose names match the patterns of 'highlight' (the DEF's names with
+# their escapes taken out), drawn over the rest in magenta
+patterns = globals().get("highlight", "").split()
+if patterns:
+    import fnmatch
+    import re
+    top = layout.top_cell()
+    marks = layout.layer(pya.LayerInfo(10000, 0, "HIGHLIGHT"))
+    units = 1000.0
+    marked = 0
+    with open(def_file) as file:
+        in_components = False
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if not match:
+                    continue
+                name, master, x, y, orient = match.groups()
+                if not any(fnmatch.fnmatchcase(name.replace("\\", ""), p) for p in patterns):
+                    continue
+                cell = layout.cell(master)
+                if cell is None:
+                    continue
+                box = cell.bbox()
+                width, height = box.width(), box.height()
+                if orient in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                x0 = int(round(int(x) / units / layout.dbu))
+                y0 = int(round(int(y) / units / layout.dbu))
+                top.shapes(marks).insert(pya.Box(x0, y0, x0 + width, y0 + height))
+                marked += 1
+    node = pya.LayerPropertiesNode()
+    node.source = "10000/0@1"
+    node.fill_color = 0xd020d0
+    node.frame_color = 0xd020d0
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+    print("picture: %d cells marked" % marked)
+
 view.zoom_fit()
 view.save_image(png_file, 1600, 1100)
 print("picture: wrote " + png_file)

@@ -245,7 +245,9 @@ uncertainty. Figures from the signoff command are marked as such.
      - n/a
      - n/a
 
-``scu_8533_vt.png`` is the 8533 grade's routed block of R19 after its Vt
+``scu_eco1.png`` is the routed ECO block of R24's 14-thread chain (3c9de0c),
+drawn by ``make eco1-picture``: the same colors, with the ECO's 1,137 new
+cells in magenta. ``scu_8533_vt.png`` is the 8533 grade's routed block of R19 after its Vt
 recovery ECO. ``scu_final.png`` is the routed block of R12 (the same as R11's and R14's),
 ``scu_vt.png`` the same block after the Vt recovery ECO of R14, and
 ``scu_place.png`` the placed

@@ -206,6 +206,13 @@ Release 1.2 (Functional ECO 1) is open:
 
 ## Functional ECO 1 (release 1.2, in progress)
 
+![routed ECO block](runs/scu_eco1.png)
+
+The routed block after Functional ECO 1, from development run R24's
+14-thread chain (3c9de0c, not the release run): the same colors as above,
+with the ECO's 1,137 new cells in magenta, most of them beside the
+configuration logic left of the centre.
+
 Release 1.2 adds the layer counters `LAYER_CYCLES`, `LAYER_PAIRS`,
 `LAYER_FILLS` and `LAYER_WRITEBACKS` (0x30 to 0x3C) and `ID` 0x5C0A_0002,
 as a functional ECO on release 1.0's routed database after the Vt recovery
@@ -368,6 +375,7 @@ make vt-gds vt-checks # its GDS, and scan shift, lockstep and measure on the ECO
 make vt-residue       # where the ECO left SLVT and LVT cells, by unit and slack (about 15 minutes)
 make eco1             # Functional ECO 1 on build/scu_vt/final.odb, into build/scu_eco1
 make eco1-gds eco1-checks   # its GDS; four-state, hit latency, scan shift, lockstep and measure on it
+make eco1-picture     # the routed ECO block by flavor with the new cells in magenta (build/scu_eco1/reports/final.png)
 make eco1-tree-TARGET # any target in the patched copy build/eco1, e.g. make eco1-tree-synth
 make eco1-ref-counts  # tests/cases/ref_layer_counts from the patched reference model
 make handoff          # hand-off views from build/scu_eco1 into build/handoff (about 6 minutes)
