@@ -210,8 +210,9 @@ Release 1.2 (Functional ECO 1) is open:
 
 The routed block after Functional ECO 1, from development run R24's
 14-thread chain (3c9de0c, not the release run): the same colors as above,
-with the ECO's 1,137 new cells in magenta, most of them beside the
-configuration logic left of the centre.
+with the ECO's 1,137 new cells in magenta, most of them in one cluster
+left of the centre, where the patch stage placed them beside the logic that
+they connect to.
 
 Release 1.2 adds the layer counters `LAYER_CYCLES`, `LAYER_PAIRS`,
 `LAYER_FILLS` and `LAYER_WRITEBACKS` (0x30 to 0x3C) and `ID` 0x5C0A_0002,
