@@ -180,9 +180,9 @@ Release 1.2 (Functional ECO 1) is open:
   fix) stayed between 4 and 18 router faults for 20 iterations in the MAC
   array's first columns, where the rerouted wireless nets meet kept wires.
 - CI with the ECO's bench and early sign-off: `.ci/run` on a clean clone of
-  4493a53 with an empty HOME passed in 15 m 21 s at 4 threads and 4 sign-off
-  jobs; the last CI of the previous session passed in 857 s.
-- The release run has not been made. It is planned as the issue asks: one
+  0549660 with an empty HOME passed in 854 s (14 m 14 s) at the default 8
+  threads and 8 sign-off jobs, alone on the machine.
+- The release run has not been made. It is planned as one
   uninterrupted `make signoff RECORD=1 RELEASE=1` in a clean clone of one
   commit, started at the start of a session. The estimate is about 6.2 h on
   this machine (R14's stages for `scu` and `scu_vt`, 3.3 h on 8 threads;
