@@ -11,7 +11,7 @@ Inputs
 
 The close stage read R23's third chain's hold-stage database. That stage
 (8457a77's scripts, 14 threads) had written its routed database
-``9_hold_routed.odb`` and its reports when the session ended, but not yet
+``9_hold_routed.odb`` and its reports when its run was stopped, but not yet
 ``9_hold.odb``, which the stage writes from the same block after it reads
 the start database's records back (no change to the block). The close stage
 ran on a copy of ``9_hold_routed.odb`` in a folder of its own, on 7 threads,
