@@ -245,3 +245,17 @@ not take ``--only``) passed on both: ``lvs`` 7 of 7, ``drc`` 3 of 3.
 ``record`` passed on both against R14's rows. These are previews, not
 verdicts: the release run makes the verdicts.
 
+Memory of the sign-off step
+---------------------------
+
+The release target ran its levels' sign-off side by side, on 5 cores each.
+Three plain runs that way on the working checkout's databases (started 60 s
+apart, as the target did) took 1,508 s. All three verdicts were as before:
+``SIGNOFF PASS scu: 29 passed``, ``SIGNOFF PASS scu_vt: 30 passed``, and
+``scu_eco1`` 29 passed with only ``record`` failing. Memory in use, sampled
+every 10 s, peaked at 45.5 GB of the machine's 47 GB, about 5 minutes in.
+One ``scu_vt`` run alone on 14 cores took 597 s and peaked at 26.9 GB. The
+target now runs the levels one after another on 14 cores
+(``SIGNOFF_LEVEL_JOBS``): about 10 minutes a level and pass, against 25
+minutes a pass side by side.
+

@@ -184,10 +184,12 @@ Release 1.2 (Functional ECO 1) is open:
   threads and 8 sign-off jobs, alone on the machine.
 - The release run has not been made. It is planned as one
   uninterrupted `make signoff RECORD=1 RELEASE=1` in a clean clone of one
-  commit, with nothing else on the machine. The estimate is about 6.2 h
+  commit, with nothing else on the machine. The estimate is about 6.4 h
   (R14's stages for `scu` and `scu_vt`, 3.3 h on 8 threads; the ECO's
-  stages, about 1.6 h on 14 threads; two sign-off passes of three levels,
-  own checks and hand-off views, about 1.3 h).
+  stages, about 1.5 h on 14 threads; two sign-off passes of three levels,
+  one level at a time, about 1 h; own checks and hand-off views, about
+  0.6 h). Three sign-off runs side by side used 45.5 of the machine's 47 GB
+  in R24, so the target now runs them one after another.
 - A preview of the release bars on the working checkout's `scu` and
   `scu_vt` databases passed every check with `--release` but `drc` and
   `lvs`, which erred because those checkouts had no GDS; with the GDS
