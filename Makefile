@@ -145,8 +145,10 @@ model:
 
 FORCE:
 
+# eco/eco1.mk comes before flow/backend.mk, whose signoff target names the ECO's files among its
+# prerequisites, which make expands as it reads the rule
 include eco/vt.mk
+include eco/eco1.mk
 include flow/handoff.mk
 include flow/backend.mk
 include grade/grade.mk
-include eco/eco1.mk

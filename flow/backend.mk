@@ -84,15 +84,19 @@ measure: $(BUILD)/final.odb $(BUILD)/5_place.odb
 backend-checks: four-state scan-shift lockstep measure
 
 # Sign-off: every level to GDS, the signoff command on each (one level at a time, on
-# SIGNOFF_LEVEL_JOBS cores), their own checks, then the hand-off views of the functional ECO's
+# SIGNOFF_ONE_LEVEL_JOBS cores), their own checks, then the hand-off views of the functional ECO's
 # database, checked against release 1.0's pins. Three levels side by side on 5 cores each took
 # 45.5 of the machine's 47 GB (R24), so the levels run one after another. RECORD=1 writes
-# runs/signoff.csv and RELEASE=1 applies the release bars. The signoff command writes the record only in a run of its own (it stops with SIGNOFF ERROR
-# on --record with --release), so RECORD=1 RELEASE=1 signs every level off twice: first with
-# --record, then with --release, which compares the figures with that record.
+# runs/signoff.csv and RELEASE=1 applies the release bars. The signoff command writes the record
+# only in a run of its own (it stops with SIGNOFF ERROR on --record with --release), so RECORD=1
+# RELEASE=1 signs every level off twice: first with --record, then with --release, which compares
+# the figures with that record.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LEVELS := scu scu_vt scu_eco1
-SIGNOFF_LEVEL_JOBS ?= 14
+SIGNOFF_ONE_LEVEL_JOBS ?= 14
+# The 8533 grade's target (grade/grade.mk) still signs its two levels off side by side on
+# SIGNOFF_LEVEL_JOBS cores each
+SIGNOFF_LEVEL_JOBS ?= 5
 RELEASE_REFERENCE := build/reference-1.0
 .PHONY: signoff
 signoff: $(BUILD)/final.gds $(BUILD)/final.v $(VT_BUILD)/final.gds $(VT_BUILD)/final.v \
@@ -103,7 +107,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.v $(VT_BUILD)/final.gds $(VT_BUILD)/f
 	  for level in $(SIGNOFF_LEVELS); do \
 	    echo "make: signoff run signoff/$$level.toml $$flag"; \
 	    level_start=$$(date +%s); \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(SIGNOFF_OUT)/$$level $$flag \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_ONE_LEVEL_JOBS) --out $(SIGNOFF_OUT)/$$level $$flag \
 	      > $(LOGS)/signoff_$${level}_$$pass.log 2>&1 || status=1; \
 	    tail -n 1 $(LOGS)/signoff_$${level}_$$pass.log; \
 	    echo "make: signoff $$level $$pass took $$(( $$(date +%s) - level_start )) s" | tee -a $(LOGS)/times.txt; \

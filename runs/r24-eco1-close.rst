@@ -259,3 +259,30 @@ target now runs the levels one after another on 14 cores
 (``SIGNOFF_LEVEL_JOBS``): about 10 minutes a level and pass, against 25
 minutes a pass side by side.
 
+The release target's prerequisites
+----------------------------------
+
+``make signoff`` could not have started: ``eco/eco1.mk`` was included after
+``flow/backend.mk``, so the target's prerequisites ``$(ECO1_BUILD)/final.gds``
+and ``final.v``, which make expands as it reads the rule, read
+``/final.gds`` (``make: *** No rule to make target '/final.gds', needed by
+'signoff'``, also at ee5b10c before this change). The Makefile now includes
+``eco/eco1.mk`` first; ``make -p`` lists the prerequisites with
+``build/scu_eco1``.
+
+A ``make -n signoff RECORD=1 RELEASE=1`` meant as a dry run of the changed
+target ran its recipe for real, because make runs a recipe line that calls
+``$(MAKE)`` even under ``-n``. It signed the working checkout's three levels
+off with ``--record``, one after another on 14 cores, before it was
+stopped in the ``--release`` pass of ``scu``:
+
+.. code-block:: text
+
+   SIGNOFF PASS scu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record      (508 s)
+   SIGNOFF PASS scu_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record            (550 s)
+   SIGNOFF PASS scu_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record          (686 s)
+
+The rows that it wrote to ``runs/signoff.csv`` were discarded: they are of
+development databases, not of the release run. ``make -n`` is no dry run
+of this target.
+
