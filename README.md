@@ -190,6 +190,13 @@ Release 1.2 (Functional ECO 1) is open:
   one level at a time, about 1 h; own checks and hand-off views, about
   0.6 h). Three sign-off runs side by side used 45.5 of the machine's 47 GB
   in R24, so the target now runs them one after another.
+- `make signoff` could not start before f50deb1: the ECO's make rules were
+  read after the target that names the ECO's files, so it asked for
+  `/final.gds`. Fixed by the order of the includes. A `make -n` of the
+  target then ran it for real (make runs recipe lines that call `$(MAKE)`
+  even under `-n`): `--record` passes on the working checkout's three
+  databases gave `SIGNOFF PASS` for `scu`, `scu_vt` and `scu_eco1` (29
+  passed); their rows were discarded (`runs/r24-eco1-close.rst`).
 - A preview of the release bars on the working checkout's `scu` and
   `scu_vt` databases passed every check with `--release` but `drc` and
   `lvs`, which erred because those checkouts had no GDS; with the GDS
