@@ -181,7 +181,9 @@ Release 1.2 (Functional ECO 1) is open:
   array's first columns, where the rerouted wireless nets meet kept wires.
 - CI with the ECO's bench and early sign-off: `.ci/run` on a clean clone of
   0549660 with an empty HOME passed in 854 s (14 m 14 s) at the default 8
-  threads and 8 sign-off jobs, alone on the machine.
+  threads and 8 sign-off jobs, alone on the machine; on a clean clone of
+  f50deb1 (the Makefile's includes reordered) it passed in 1,084 s, its
+  placed database byte for byte the working checkout's.
 - The release run has not been made. It is planned as one
   uninterrupted `make signoff RECORD=1 RELEASE=1` in a clean clone of one
   commit, with nothing else on the machine. The estimate is about 6.4 h
