@@ -7,6 +7,10 @@ GRADE_TREE := build/$(GRADE)
 GRADE_PATCH := grade/$(GRADE).patch
 GRADE_SIGNOFF_OUT := build/signoff
 GRADE_LEVELS := scu_$(GRADE) scu_$(GRADE)_vt
+# The grade's hand-off views come from its Vt recovery ECO's database, as in release 1.1. The tree's
+# own default (flow/handoff.mk) became the functional ECO's database in release 1.2, which the grade
+# does not build.
+GRADE_HANDOFF_SOURCE := HANDOFF_SOURCE=build/scu_vt
 
 # Release 1.0's pins, which the grade's hand-off check compares its abstract with. By default they
 # come from release 1.0's own flow through global placement, where its pins are placed, written out
@@ -28,7 +32,7 @@ grade-tree:
 
 # Run any target of the Makefile in the grade's tree, e.g. make 8533-place or make 8533-gds
 $(GRADE)-%: grade-tree
-	$(MAKE) -C $(GRADE_TREE) $*
+	$(MAKE) -C $(GRADE_TREE) $(GRADE_HANDOFF_SOURCE) $*
 
 # CI: the grade's flow through global placement and its early sign-off
 ci-$(GRADE): grade-tree
@@ -78,5 +82,5 @@ signoff-$(GRADE): grade-tree
 	  wait $$ref_pid || { echo "make: release 1.0's pins failed, see build/reference.log"; status=1; }; \
 	fi; \
 	HANDOFF_LIMITS=signoff/scu_$(GRADE).limits.toml HANDOFF_REFERENCE_LEF=$(abspath $(REFERENCE_LEF)) \
-	  $(MAKE) -C $(GRADE_TREE) handoff handoff-check || status=1; \
+	  $(MAKE) -C $(GRADE_TREE) $(GRADE_HANDOFF_SOURCE) handoff handoff-check || status=1; \
 	exit $$status
