@@ -20,8 +20,9 @@ routed database (section Functional ECO 1 below). Its flow, patch and level
 `scu_eco1` have landed, and the ECO's route converges (R23). In development
 run R24 the whole ECO chain, run as the release run will run it, gave a
 database that passed every sign-off check but `record` (the run had no
-`--record`): setup +5.1 ps, hold +7.0 ps. The release run, which records
-and releases it, has not been made.
+`--record`): setup +5.1 ps, hold +7.0 ps. The release run R25, which
+records and releases it, was started at 10:39 UTC on 2026-12-26 in a clean
+clone of 51fe5d3 (`runs/r25-release-1.2.rst`); its results are not in yet.
 
 **Release 1.1 is commit 3e01e50**: release 1.0 unchanged at 1 GHz, and the
 8533 speed grade (`clk` at 937.5 ps) signed off in run R19 (section Speed
@@ -184,9 +185,9 @@ Release 1.2 (Functional ECO 1) is open:
   threads and 8 sign-off jobs, alone on the machine; on a clean clone of
   f50deb1 (the Makefile's includes reordered) it passed in 1,084 s, its
   placed database byte for byte the working checkout's.
-- The release run has not been made. It is planned as one
-  uninterrupted `make signoff RECORD=1 RELEASE=1` in a clean clone of one
-  commit, with nothing else on the machine. The estimate is about 6.4 h
+- The release run R25 is running: one uninterrupted
+  `make signoff RECORD=1 RELEASE=1` in a clean clone of 51fe5d3, with
+  nothing else heavy on the machine. The estimate is about 6.4 h
   (R14's stages for `scu` and `scu_vt`, 3.3 h on 8 threads; the ECO's
   stages, about 1.5 h on 14 threads; two sign-off passes of three levels,
   one level at a time, about 1 h; own checks and hand-off views, about
