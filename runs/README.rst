@@ -235,6 +235,15 @@ uncertainty. Figures from the signoff command are marked as such.
      - 0
      - pass (signoff)
      - 9,983 um2, 63,379 cells
+   * - `R25 <r25-release-1.2.rst>`_
+     - 51fe5d3 (release 1.2), clean clone, 8 threads for release 1.0's levels, 14 for the ECO and sign-off
+     - ``scu``, ``scu_vt`` and ``scu_eco1`` to GDS, each signed off with --record and then --release, own checks and hand-off views
+     - +3.6, +3.9 and +5.1 (signoff)
+     - 0
+     - +1.2, +2.0 and +7.0 (signoff)
+     - 0
+     - 0 router markers, 0 DRC markers on all three
+     - 9,983 um2, 63,379 cells (``scu_eco1``)
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group
@@ -245,9 +254,10 @@ uncertainty. Figures from the signoff command are marked as such.
      - n/a
      - n/a
 
-``scu_eco1.png`` is the routed ECO block of R24's 14-thread chain (3c9de0c),
-drawn by ``make eco1-picture``: the same colors, with the ECO's 1,137 new
-cells in magenta. ``scu_8533_vt.png`` is the 8533 grade's routed block of R19 after its Vt
+``scu_eco1.png`` is the routed ECO block of R25 (release 1.2), drawn by
+``make eco1-picture``: the same colors, with the ECO's 1,137 new cells in
+magenta. R24's 14-thread chain (3c9de0c) drew the same file from the same
+``final.def``. ``scu_8533_vt.png`` is the 8533 grade's routed block of R19 after its Vt
 recovery ECO. ``scu_final.png`` is the routed block of R12 (the same as R11's and R14's),
 ``scu_vt.png`` the same block after the Vt recovery ECO of R14, and
 ``scu_place.png`` the placed

@@ -3,16 +3,204 @@ R25: release 1.2, three levels from a clean clone
 
 R25 is one uninterrupted ``make signoff RECORD=1 RELEASE=1`` in a fresh clone
 of 51fe5d3, started at 10:39:25 UTC on 2026-12-26, with nothing else heavy
-on the machine. The make builds release 1.0's closed block from the RTL to
+on the machine. The make built release 1.0's closed block from the RTL to
 GDS on 8 threads, its Vt recovery ECO, Functional ECO 1 on that database on
-14 threads, signs the three levels ``scu``, ``scu_vt`` and ``scu_eco1`` off
+14 threads, signed the three levels ``scu``, ``scu_vt`` and ``scu_eco1`` off
 one after another with ``--record`` and then again with ``--release`` (14
-jobs each), runs the own checks of each level, writes release 1.0's abstract
-from the ``scu_vt`` database and builds and checks the hand-off views of the
+jobs each), ran the own checks of each level, wrote release 1.0's abstract
+from the ``scu_vt`` database and built and checked the hand-off views of the
 ECO's database against its pins.
 
-**Status: running.** This record is written while the run goes on; its
-results follow when the make ends.
+It was not restarted. Make ended at 16:52:55 UTC, 22,410 s (6 h 13 min)
+after the start. Its exit status was not captured (the command line wrote
+only the log); make prints a ``***`` line for a failing recipe, and the log
+has none, and the target's last step, the hand-off self-test, printed
+``handoff-check: self-test passed``. 51fe5d3 is release 1.2.
+
+Verdicts
+--------
+
+Printed by the make, in this order (the last line of each sign-off log):
+
+.. code-block:: text
+
+   SIGNOFF PASS scu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scu_vt: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scu_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scu_vt: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scu_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The first three are the ``--record`` pass: ``record`` is not applicable in
+it and writes 15 figures of each level to ``runs/signoff.csv``. The
+``scu`` and ``scu_vt`` rows it wrote equal R14's (the file's release 1.0
+rows did not change); the 15 ``scu_eco1`` rows are new. The last three are
+the ``--release`` pass, in which ``record`` compares each level's figures
+with those rows and passes. ``lock`` is not applicable in a clone that
+stands alone. The report of each level is the ``--release`` pass's
+(``build/signoff/<level>/report.json`` in the clone).
+
+Repeatability
+-------------
+
+- ``scu`` and ``scu_vt``: ``1_synth.v``, ``final.v`` and ``final.def`` of
+  both equal the working checkout's, byte for byte.
+- ``scu_eco1``: every report of the patch, scan, route and repair stages and
+  ``final.def`` equal R24's 14-thread chain (3c9de0c), byte for byte;
+  ``runs/scu_eco1.png``, drawn again from R25's ``final.def``, is the same
+  file.
+
+Wall time of each stage
+-----------------------
+
+From the make's ``times.txt`` files; the GDS writes, which print no time,
+from the files' dates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+   * - synthesis, floorplan, power grid
+     - 45, 20, 16
+   * - global placement, placement
+     - 237, 425
+   * - scan, clock tree, global route
+     - 88, 374, 421
+   * - detailed route (8 threads)
+     - 7,509
+   * - closure ECO, finish
+     - 331, 153
+   * - GDS of ``scu``
+     - about 145
+   * - Vt recovery ECO (3 threads), GDS of ``scu_vt``
+     - 868, about 190
+   * - patched tree, its synthesis, netlist compare
+     - 35 for synthesis, the rest about 20
+   * - ECO patch, scan (14 threads)
+     - 66, 25
+   * - ECO route
+     - 1,142
+   * - ECO repair
+     - 1,933
+   * - ECO hold
+     - 1,191
+   * - ECO close
+     - 1,246
+   * - ECO finish, GDS of ``scu_eco1``
+     - 150, about 140
+   * - sign-off, ``--record``: ``scu``, ``scu_vt``, ``scu_eco1`` (14 jobs, one at a time)
+     - 571, 641, 650
+   * - sign-off, ``--release``: ``scu``, ``scu_vt``, ``scu_eco1``
+     - 575, 613, 592
+   * - own checks of the three levels, release 1.0's abstract, hand-off views and their check
+     - about 2,400
+   * - whole run, start to the end of make
+     - 22,410
+
+Figures
+-------
+
+All from this run's ``--release`` pass ("signoff") or the named script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``scu``
+     - ``scu_vt``
+     - ``scu_eco1``
+   * - setup, func, SS (signoff)
+     - +3.6 ps
+     - +3.9 ps
+     - +5.1 ps, ``product_q[3]`` to ``sum[18]`` in ``u_mac_array.g_band[2].g_column[1]``
+   * - hold, FF (signoff)
+     - +1.2 ps
+     - +2.0 ps
+     - +7.0 ps, a MAC flop's ``QN`` to an output tag flop's ``SI``
+   * - setup, shift, SS (signoff)
+     - +6.40 ns
+     - +6.28 ns
+     - +6.27 ns
+   * - worst slew at SS (signoff)
+     - 319.5 ps at ``u_ocache.g_tag[121].u_tag_gate/SE``
+     - the same
+     - 316.6 ps at ``u_mac_array.g_band[0].g_column[0].u_column/product_q[21]/SI``
+   * - clock slew at TT (signoff)
+     - 37.5 ps
+     - 37.5 ps
+     - 48.6 ps at ``u_cfg.g_counter[2].count[15]/CLK``
+   * - clock insertion and global skew at SS (signoff)
+     - 308 ps, 57 ps
+     - the same
+     - 322 ps, 124 ps
+   * - port registers from the mean arrival (signoff)
+     - 27.9 ps
+     - 27.9 ps
+     - 25.5 ps
+   * - cells at synthesis, placed (signoff)
+     - 51,757; 62,358
+     - 51,757; 62,358
+     - 52,542; 63,379
+   * - cells added, removed, resized, moved (signoff)
+     - n/a
+     - 0, 0, 11,780, 0
+     - 1,137, 116, 329, 0; 7,001 nets routed again
+   * - cell area, utilization with taps (signoff)
+     - 9,846 um2, 59.5%
+     - the same
+     - 9,983 um2, 60.1%
+   * - wire length (signoff)
+     - 446,754 um
+     - the same
+     - 480,114 um
+   * - power on the workload, TT; leakage with the macros (signoff)
+     - 82.68 mW; 1.226 mW
+     - 82.57 mW; 1.201 mW
+     - 82.61 mW; 1.205 mW
+   * - static IR drop, VDD and VSS (signoff)
+     - 1.75%, 1.86%
+     - 1.75%, 1.86%
+     - 1.75%, 1.85%
+   * - logic leakage at SS, Vt mix (``eco/patch_close.tcl``)
+     - n/a
+     - 357.8 uW; SLVT 2.3%, LVT 5.7%, RVT 92.0% (the ECO's start)
+     - 379.6 uW; SLVT 2.6%, LVT 5.9%, RVT 91.5%
+   * - coverage, mutants (signoff)
+     - 100%, 99.4%; 93.3%, 90%
+     - the same
+     - 100%, 99.4%; 96.7%, 90% (survivors: the same three expressions as release 1.0's)
+   * - DRC, LVS, router violations (signoff)
+     - clean, clean, 0
+     - clean, clean, 0
+     - clean, clean, 0
+
+Own checks
+----------
+
+All pass, as printed by the make.
+
+- ``scu`` and ``scu_vt``: four-state PASS; scan shift 17 passed, 0 failed
+  (11,591 scan flops, core chains of 718 to 719 flops and the ring chain of
+  100); lockstep PASS (seeds 1 to 4, 100,000 cycles each); measure 10
+  passed, 0 failed on each.
+- ``scu_eco1`` (``make eco1-checks``): four-state PASS on the patched RTL;
+  hit latency 11 cycles, limit 12, on the patched RTL; scan shift 17
+  passed, 0 failed (11,735 scan flops, core chains of 727 to 728 flops, the
+  ring chain of 100); lockstep of the patched RTL against the ECO netlist
+  PASS; measure 10 passed, 0 failed: utilization 55.9% (read on release
+  1.0's placed database, which the script takes for that figure), SLVT 2.6%
+  and RVT 91.5% (LVT 5.9%) of 63,379 cells, port registers within 12.3 ps
+  of their mean at SS, clock slew 30.0 ps at typical by the script's own
+  reading.
+- Release 1.0's abstract, written from R25's ``scu_vt`` database into
+  ``build/reference-1.0/scu.lef`` (886 signal pins).
+- ``make handoff handoff-check`` on the ECO's database: 58 passed, 0 failed,
+  888 of 888 pins compared with release 1.0's abstract on direction, use,
+  layer and rectangle, and the die 191.592 x 128.520 um at the origin as
+  the reference's. Its self-test fails a moved pin (``pair_valid``) and a
+  missing pin (``m_axi_rdata[7]``), both against the check and against the
+  reference.
 
 Releases 1.0 and 1.1 as released
 --------------------------------
@@ -45,5 +233,6 @@ does not fit in the machine's memory beside the release run's):
   only ``grade/grade.mk``) names ``build/scu_vt`` in the grade's sub-makes
   again; the grade tree's ``HANDOFF_DB`` read ``build/scu_eco1/final.odb``
   before it and ``build/scu_vt/final.odb`` after it.
-- R25 itself builds release 1.0's two levels again at 51fe5d3; how they
-  compare with R14 follows below when the run ends.
+- R25 built release 1.0's two levels again at 51fe5d3: its ``--record``
+  pass wrote their 30 rows of ``runs/signoff.csv`` equal to R14's, and the
+  netlists and DEF equal the working checkout's (Repeatability above).

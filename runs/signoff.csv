@@ -44,6 +44,21 @@ scu_8533_vt,setup_slack_ns,0.005187
 scu_8533_vt,synth_cells,51757
 scu_8533_vt,timed_endpoints,48836
 scu_8533_vt,wire_length_um,477731
+scu_eco1,bench_cycles,3344
+scu_eco1,bench_hit_pairs_per_kcycle,1000
+scu_eco1,cell_area_um2,9982.75
+scu_eco1,core_area_um2,23936.6
+scu_eco1,die_area_um2,24623.4
+scu_eco1,excepted_endpoints,1362
+scu_eco1,exceptions,18
+scu_eco1,hold_slack_ns,0.007037
+scu_eco1,max_delays_ns,11
+scu_eco1,period_ns,1
+scu_eco1,power_mw,82.6071
+scu_eco1,setup_slack_ns,0.005101
+scu_eco1,synth_cells,52542
+scu_eco1,timed_endpoints,49420
+scu_eco1,wire_length_um,480114
 scu_vt,bench_cycles,3168
 scu_vt,bench_hit_pairs_per_kcycle,1000
 scu_vt,cell_area_um2,9846.34

@@ -6,23 +6,36 @@ reorders them so that pairs whose input row is cached issue while misses are
 fetched, multiplies each 8-channel INT8 row by the offset's 8x8 weights in an
 8-column MAC array, and accumulates INT32 partial sums in an output cache
 behind one 256-bit AXI4 master. It is hardened flat in ASAP7 at 1 GHz with
-nine SRAM macros and about 51,000 standard cells (62,358 placed and routed).
+nine SRAM macros and about 52,500 standard cells (63,379 placed and routed).
 
-![routed block](runs/scu_vt.png)
+![routed ECO block](runs/scu_eco1.png)
 
-The routed block of release 1.0 (run R14) after the Vt recovery ECO: RVT
-cells blue, LVT orange, SLVT red, the nine macros grey, and the nine M7
-channels kept for the SoC's buses hatched green.
+The routed block of release 1.2 (run R25) after Functional ECO 1: RVT cells
+blue, LVT orange, SLVT red, the nine macros grey, the nine M7 channels kept
+for the SoC's buses hatched green, and the ECO's 1,137 new cells magenta.
 
-**Release 1.2 is in progress and not signed off**: Functional ECO 1, four
-read-only layer counters and `ID` 0x5C0A_0002 as an ECO on release 1.0's
-routed database (section Functional ECO 1 below). Its flow, patch and level
-`scu_eco1` have landed, and the ECO's route converges (R23). In development
-run R24 the whole ECO chain, run as the release run will run it, gave a
-database that passed every sign-off check but `record` (the run had no
-`--record`): setup +5.1 ps, hold +7.0 ps. The release run R25, which
-records and releases it, was started at 10:39 UTC on 2026-12-26 in a clean
-clone of 51fe5d3 (`runs/r25-release-1.2.rst`); its results are not in yet.
+**Release 1.2 is commit 51fe5d3, run R25** (`runs/r25-release-1.2.rst`):
+Functional ECO 1, four read-only layer counters and `ID` 0x5C0A_0002 as an
+ECO on release 1.0's routed database (section Functional ECO 1 below). R25
+is one uninterrupted `make signoff RECORD=1 RELEASE=1` in a clean clone of
+51fe5d3, started at 10:39 UTC: it built release 1.0's two levels again (8
+threads), ran the ECO on them (14 threads), signed the three levels off one
+after another with `--record` and then with `--release`, ran the own checks
+of each and built and checked the ECO's hand-off views, in 22,410 s (6 h 13 min). Its
+`--release` pass printed:
+
+- **`scu`:** `SIGNOFF PASS scu: 28 passed`
+- **`scu_vt`:** `SIGNOFF PASS scu_vt: 29 passed`, `frozen` among them
+- **`scu_eco1`:** `SIGNOFF PASS scu_eco1: 29 passed`, `frozen` among them
+  (ports, pins, pin order, outline, every kept cell's placement and the
+  kept clock tree, with the ECO's 116 removed cells and 168 clock tree
+  changes listed under `except`)
+
+It is the first run of the release bars on the 1 GHz levels. The database
+that goes to SoC integration is now `build/scu_eco1/final.odb` and its views
+(`doc/integration.rst` says what the SoC must update). Commits after 51fe5d3
+change the 8533 grade's make rule (50d8f97), docs and run records, and no
+input of a 1 GHz build stage.
 
 **Release 1.1 is commit 3e01e50**: release 1.0 unchanged at 1 GHz, and the
 8533 speed grade (`clk` at 937.5 ps) signed off in run R19 (section Speed
@@ -31,21 +44,17 @@ grade 8533 below).
 **Release 1.0 is commit 401db95.** Run R14 (`runs/r14-release.rst`), one
 uninterrupted `make signoff RECORD=1` in a clean clone of 401db95 on 8
 threads, built both levels, signed both off, ran the own checks of both and
-built and checked the hand-off views. Every figure below comes from that
-run; later commits add the 8533 grade, records, docs and report scripts,
-and change no input of a 1 GHz build stage.
+built and checked the hand-off views. R25 built both levels again at
+51fe5d3, and its `--record` pass wrote release 1.0's 30 rows of
+`runs/signoff.csv` with the figures that R14 had recorded, unchanged.
 
-The design has two sign-off levels with the same limits: `scu`, the closed
-block, and `scu_vt`, the same database after the Vt recovery ECO, which goes
-to SoC integration.
-
-- **`scu` is signed off:** `SIGNOFF PASS scu: 27 passed` in R14.
-- **`scu_vt` is signed off:** `SIGNOFF PASS scu_vt: 28 passed` in R14,
-  `frozen` among them (ports, logic, placement, clock tree, pins, outline
-  and every wire from M1 to M9 kept from the closed block).
-- Nothing is pending: `signoff/pending` is gone. The scan shift, four-state,
-  lockstep and measurement scripts pass on both levels, and the hand-off
-  check passes on the views.
+The design has three sign-off levels with the same limits: `scu`, the closed
+block; `scu_vt`, the same database after the Vt recovery ECO (release 1.0's
+hand-off); and `scu_eco1`, that database after Functional ECO 1 (release
+1.2's hand-off). Nothing is pending: `signoff/pending` is gone. The scan
+shift, four-state, lockstep and measurement scripts pass on all three, and
+the hand-off check passes on the ECO's views with every pin equal to release
+1.0's.
 
 **RTL freeze.** The RTL was frozen at commit 013e54d. Since then one
 attribute was added (401db95): `(* keep *)` on the four copies of the MAC
@@ -54,183 +63,129 @@ registers that the netlist has. Synthesis writes the same netlist byte for
 byte. The outline, computed from the frozen netlist at 54% utilization and
 3:2, is a core of 189.432 x 126.360 um in a die of 191.592 x 128.520 um,
 fixed in `flow/settings.tcl` and held by the specification's die area goal.
+Functional ECO 1 changes the RTL only in a patched copy (`eco/eco1.patch`,
+applied in `build/eco1`); `rtl/` is the frozen RTL.
 
 ## Targets and results
 
-Both columns: run R14, `make signoff RECORD=1` from a clean clone of
-401db95 (release 1.0). "signoff" marks a figure of the signoff command; the
+Columns `scu` and `scu_vt`: release 1.0, run R14, `make signoff RECORD=1`
+from a clean clone of 401db95; R25 built both again at 51fe5d3 with the
+same recorded figures and added their `--release` verdicts. Column
+`scu_eco1`: release 1.2, run R25, `make signoff RECORD=1 RELEASE=1` from a
+clean clone of 51fe5d3. "signoff" marks a figure of the signoff command; the
 others name the script that measured them on that run's databases.
 
-| target | limit | `scu`, closed block | `scu_vt`, after the Vt ECO |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 27 passed | PASS, 28 passed |
-| hit-only pairs per 1,000 cycles | at least 1,000 | 1,000 (signoff) | 1,000 (signoff) |
-| hit latency, pair taken to row written | at most 12 cycles | 11 (`tests/hit_latency`, RTL) | same RTL |
-| cells at synthesis | about 50,000 (ceiling 100,000) | 51,757 (signoff) | 51,757 (signoff) |
-| cells placed and routed | | 62,358, 9,846 um2 (signoff) | 62,358, 9,846 um2; 11,780 resized, none added or moved (signoff) |
-| die area | at most 24,624 um2 | 24,623 um2 (signoff) | 24,623 um2 (signoff) |
-| utilization placed | 52 to 60% | 55.9% (`tests/measure`), 59.5% routed with taps (signoff) | 55.9% (`tests/measure`) |
-| clk setup, func, SS | met | +3.6 ps (signoff) | +3.9 ps (signoff) |
-| clk hold, FF | met | +1.2 ps (signoff) | +2.0 ps (signoff) |
-| setup, shift, SS | met | +6.40 ns (signoff) | +6.28 ns (signoff) |
-| worst slew | 320 ps | 319.5 ps (signoff) | 319.5 ps (signoff) |
-| port registers from the mean arrival | 5% of the period or 30 ps | within 27.9 ps (signoff) | within 27.9 ps (signoff) |
-| clock insertion at SS | | 308 ps, skew 57 ps (signoff) | unchanged (signoff) |
-| clock slew at typical | at most 60 ps | 37.5 ps (signoff) | 37.5 ps (signoff) |
-| power on the workload, TT | | 82.68 mW (signoff; macros by their typical views) | 82.57 mW (signoff) |
-| leakage, TT, with the macros | | 1.226 mW (signoff) | 1.201 mW (signoff) |
-| logic cell leakage at SS, hot idle | | 522.5 uW (`eco/vt_recovery.tcl`) | 359.1 uW, 31.3% less (`eco/vt_recovery.tcl`) |
-| static IR drop per rail | 3% | 1.75% VDD, 1.86% VSS (signoff) | 1.75%, 1.86% (signoff) |
-| routing, DRC, LVS | clean | clean (signoff) | clean (signoff) |
-| gate-level bench, equivalence, crossings | pass | pass (signoff) | pass (signoff) |
-| RTL against the final netlist | pass | 7 of 7, 0 differences in 64 random runs (signoff); `tests/lockstep` passes | the same |
-| RTL coverage | 90% lines and branches | 100%, 99.4% (signoff) | 100%, 99.4% (signoff) |
-| mutants caught | 85% and 70% | 93.3%, 90% (signoff) | 93.3%, 90% (signoff) |
-| scan chains | 16 on clk, 1 on ring_clk | every bit of 16 x 718/719 and 1 x 100 flops shifts (`tests/scan_shift`) | the same (`tests/scan_shift`) |
-| SLVT share | at most 32% | 5.4% (`tests/measure`) | 2.3% (`tests/measure`) |
-| RVT share | at least 30% | 74.3% (`tests/measure`) | 92.0% (`tests/measure`) |
-| hand-off views | built and read back | | 55 of 55 checks of `tests/handoff` pass; its self-test fails a moved and a missing pin |
+| target | limit | `scu`, closed block | `scu_vt`, after the Vt ECO | `scu_eco1`, after Functional ECO 1 |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS, 27 passed (R14); with `--release` PASS, 28 passed (R25) | PASS, 28 passed (R14); with `--release` PASS, 29 passed (R25) | with `--release` PASS, 29 passed |
+| hit-only pairs per 1,000 cycles | at least 1,000 | 1,000 (signoff) | 1,000 (signoff) | 1,000 (signoff) |
+| hit latency, pair taken to row written | at most 12 cycles | 11 (`tests/hit_latency`, RTL) | same RTL | 11 (`tests/hit_latency`, patched RTL) |
+| cells at synthesis | about 50,000 (ceiling 100,000) | 51,757 (signoff) | 51,757 (signoff) | 52,542 (signoff) |
+| cells placed and routed | | 62,358, 9,846 um2 (signoff) | 62,358, 9,846 um2; 11,780 resized, none added or moved (signoff) | 63,379, 9,983 um2; 1,137 added, 116 removed, 329 resized (flavor only), none moved (signoff; `eco/patch_close.tcl` counts the same) |
+| die area | at most 24,624 um2 | 24,623 um2 (signoff) | 24,623 um2 (signoff) | 24,623 um2 (signoff) |
+| utilization placed | 52 to 60% | 55.9% (`tests/measure`), 59.5% routed with taps (signoff) | 55.9% (`tests/measure`) | 60.1% routed with taps (signoff); `tests/measure` reads the placed figure on release 1.0's placed database only |
+| clk setup, func, SS | met | +3.6 ps (signoff) | +3.9 ps (signoff) | +5.1 ps (signoff) |
+| clk hold, FF | met | +1.2 ps (signoff) | +2.0 ps (signoff) | +7.0 ps (signoff) |
+| setup, shift, SS | met | +6.40 ns (signoff) | +6.28 ns (signoff) | +6.27 ns (signoff) |
+| worst slew | 320 ps | 319.5 ps (signoff) | 319.5 ps (signoff) | 316.6 ps at a MAC flop's `SI` (signoff); the tag gates' `SE` branch was split |
+| port registers from the mean arrival | 5% of the period or 30 ps | within 27.9 ps (signoff) | within 27.9 ps (signoff) | within 25.5 ps (signoff) |
+| clock insertion at SS | | 308 ps, skew 57 ps (signoff) | unchanged (signoff) | 322 ps, skew 124 ps (signoff) |
+| clock slew at typical | at most 60 ps | 37.5 ps (signoff) | 37.5 ps (signoff) | 48.6 ps, at a counter flop (signoff) |
+| power on the workload, TT | | 82.68 mW (signoff; macros by their typical views) | 82.57 mW (signoff) | 82.61 mW (signoff) |
+| leakage, TT, with the macros | | 1.226 mW (signoff) | 1.201 mW (signoff) | 1.205 mW (signoff) |
+| logic cell leakage at SS, hot idle | | 522.5 uW (`eco/vt_recovery.tcl`) | 359.1 uW, 31.3% less (`eco/vt_recovery.tcl`) | 379.6 uW against 357.8 uW on its start database (`eco/patch_close.tcl`, which counts differently from `eco/vt_recovery.tcl`) |
+| static IR drop per rail | 3% | 1.75% VDD, 1.86% VSS (signoff) | 1.75%, 1.86% (signoff) | 1.75%, 1.85% (signoff) |
+| routing, DRC, LVS | clean | clean (signoff) | clean (signoff) | clean (signoff) |
+| gate-level bench, equivalence, crossings | pass | pass (signoff) | pass (signoff) | pass, with the patched bench (signoff) |
+| RTL against the final netlist | pass | 7 of 7, 0 differences in 64 random runs (signoff); `tests/lockstep` passes | the same | pass (signoff `rtl`); `tests/lockstep` of the patched RTL against the ECO netlist passes |
+| RTL coverage | 90% lines and branches | 100%, 99.4% (signoff) | 100%, 99.4% (signoff) | 100%, 99.4% (signoff) |
+| mutants caught | 85% and 70% | 93.3%, 90% (signoff) | 93.3%, 90% (signoff) | 96.7%, 90% (signoff) |
+| scan chains | 16 on clk, 1 on ring_clk | every bit of 16 x 718/719 and 1 x 100 flops shifts (`tests/scan_shift`) | the same (`tests/scan_shift`) | every bit of 16 x 727/728 and 1 x 100 flops shifts (`tests/scan_shift`) |
+| SLVT share | at most 32% | 5.4% (`tests/measure`) | 2.3% (`tests/measure`) | 2.6% (`tests/measure`) |
+| RVT share | at least 30% | 74.3% (`tests/measure`) | 92.0% (`tests/measure`) | 91.5% (`tests/measure`) |
+| hand-off views | built and read back | | 55 of 55 checks of `tests/handoff` pass (R14); its self-test fails a moved and a missing pin | 58 of 58 checks of `tests/handoff` pass, 888 of 888 pins equal to release 1.0's; its self-test fails a moved and a missing pin |
 
 The runs table and the record of each run are in `runs/`; `runs/signoff.csv`
-holds the figures that R14 recorded for both levels.
+holds the figures that R14 recorded for `scu` and `scu_vt` (written again
+unchanged by R25), R25's for `scu_eco1`, and R19's for the 8533 grade.
 
 ## Open
 
 Nothing in sign-off. What the block hands on as limits of its evidence:
 
 - The SRAM macros have typical-only timing views and no layout in the kit.
-  Every arc that passes through a macro, the hold slack above (its path ends
-  at a feature bank macro's data pin) and the macro share of power are
-  estimates, and the SoC merges the macros' layouts into the GDS
-  (`doc/integration.rst`).
-- Four mutants survive (two in each draw); each is argued equivalent at the
-  ports in `runs/f1-function-checks.rst`.
-- 1,207 SLVT and 1,661 LVT logic cells remain after the ECO, on paths
+  Every arc that passes through a macro, the hold slack of `scu` and
+  `scu_vt` above (its path ends at a feature bank macro's data pin) and the
+  macro share of power are estimates, and the SoC merges the macros'
+  layouts into the GDS (`doc/integration.rst`).
+- Four mutants survive in release 1.0's levels (two in each draw); each is
+  argued equivalent at the ports in `runs/f1-function-checks.rst`. With the
+  patched bench, three survive in `scu_eco1` (R25): the same expressions of
+  `scu_sched.sv`, `scu_fcache.sv` and `scu_weights.sv`, none in the
+  counters.
+- 1,207 SLVT and 1,661 LVT logic cells remain after the Vt ECO, on paths
   into the output cache and the scheduler with too little setup slack to
   swap; `runs/r14-release.rst` sorts them by unit and slack.
-- In the shift mode OpenSTA leaves 6,270 endpoints behind the kit's clock
-  gates unconstrained, because the `ICGx1` clock arc carries a condition; the
-  signoff command times them, and the hand-off check reports the count.
+- In the shift mode OpenSTA leaves the endpoints behind the kit's clock
+  gates unconstrained (6,270 in release 1.0), because the `ICGx1` clock arc
+  carries a condition; the signoff command times them, and the hand-off
+  check reports the count.
 - The block is one flat level, so flat timing across a hierarchy does not
   apply.
-- `signoff run --release` (the release bars) was not run at 401db95; R14
-  ran both configurations without it.
+- Release 1.0 was signed off without the release bars (R14); R25 ran them
+  on the same two databases, built again at 51fe5d3, and both passed.
 
-Release 1.2 (Functional ECO 1) is open:
+Release 1.2 (Functional ECO 1), what it leaves:
 
-- `scu_eco1` is not signed off, and its release run has not been made.
-  Development run R23 (`runs/r23-eco1-route.rst`) made the ECO's route
-  converge: R22's route kept about 700 faults because the router checked the
-  released clock wires at their non-default rule's double spacing, and the
-  new flops' own M2 shapes shorted with kept wires that crossed their places.
-  The route stage now lifts the rule from the kept clock nets for the route
-  only, routes the nets that cross a new cell, takes the fill out during the
-  route and puts it back after, as release 1.0's closure ECO did. Routing the
-  whole block again (R23's first attempt) converged too but moved flop
-  arrivals by up to 27 ps and left setup at -75.8 ps.
-- Sign-off reads of R23's databases (runs with an `--out` of their own, not
-  recorded):
-  - First chain: 24 checks pass, among them `frozen`, `equiv`, `rtl`, `drc`
-    and `electrical`. `lvs`, `routing` and `parasitics` fail on 981 nets
-    without wires. `slack` fails on hold (-3.1 ps), and `clocks` on 124.2 ps
-    of clock slew at the counter flops. The route procedure ran the global
-    route before it destroyed the old wires of the nets to route, so 981 of
-    them got no guide; it now destroys them first and stops if a net to
-    route has no guide. The scan stage now splits the counters' last clock
-    buffer level, and a hold stage (`eco/patch_hold.tcl`) buffers the last
-    hold misses.
-  - Second chain, with those fixes: `SIGNOFF FAIL scu_eco1: 27 passed;
-    failed: slack, electrical, record`. It fails on setup (-73.4 ps on
-    `m_axi_arready` into `u_axi.m_axi_araddr[*]`) and on 108 slew misses at
-    SS. `record` errs only because the run had no `--record`. `lvs`,
-    `routing`, `clocks`, `frozen`, `equiv`, `rtl`, `drc`, `gatesim` and the
-    function group pass, and hold passes at +5.6 ps. The repair stage caused
-    both misses: it routed all 7,602 of the patch's nets and neighbours again
-    and lengthened release 1.0's nets (`net10148` from 117.9 to 145.5 um).
-    It now routes only what changed since the routed database (f5c1e8c).
-    In a third chain, the repair stage's own report with that change read
-    setup -2.2 ps, hold +4.5 ps and 27 slew or capacitance violations at SS;
-    after its hold stage, setup -2.3 ps and 15 slew violations.
-  - R24 (`runs/r24-eco1-close.rst`): a close stage (`eco/patch_close.tcl`)
-    on the third chain's hold database buffered the two violating nets
-    driven by counter flops, which stay RVT, and swapped one driver and 8
-    cells of setup paths to faster flavors: setup +0.4 ps, hold +5.1 ps, no
-    electrical violation in its own report. Sign-off read: `SIGNOFF FAIL
-    scu_eco1: 29 passed; failed: record`, with setup +0.35 ps and hold
-    +7.0 ps; `record` fails only because the run had no `--record`. Scan
-    shift (17 of 17), lockstep and measure (10 of 10) pass on it. The stage
-    ran on 7 threads beside a release 1.0 build.
-  - R24, whole chain (3c9de0c, 14 threads, as the release run will run it;
-    1.5 h from the patch stage to GDS): the close stage with its setup
-    target raised to 5 ps swapped 1 driver and 166 path cells and read
-    setup +5.1 ps. Sign-off read: `SIGNOFF FAIL scu_eco1: 29 passed;
-    failed: record`; setup +5.1 ps, hold +7.0 ps, worst slew 316.6 ps,
-    clock slew 48.6 ps, `frozen` with 0 changes outside the list. Logic
-    leakage at SS 379.6 uW against 357.8 uW at the start; Vt mix SLVT 2.6%,
-    LVT 5.9%, RVT 91.5%; 1,137 cells added, 116 removed, none resized or
-    moved. `make eco1-checks` passes (four-state, hit latency 11, scan
-    shift 17 of 17, lockstep, measure 10 of 10), and `make handoff
-    handoff-check` passes 58 of 58 with all 888 pins equal to release
-    1.0's.
-  - Own checks on the second chain's database: scan shift (17 of 17),
-    lockstep, measure (10 of 10), four-state and hit latency (11 cycles) all
-    pass. The Vt mix is SLVT 2.5%, LVT 5.9%, RVT 91.6%. Logic leakage at SS
-    is 373.3 uW against 357.8 uW at the start. 1,153 cells were added, 116
-    removed, none resized or moved.
-- Weakness found and kept: the hold stage's first route (before the clock
-  fix) stayed between 4 and 18 router faults for 20 iterations in the MAC
-  array's first columns, where the rerouted wireless nets meet kept wires.
-- CI with the ECO's bench and early sign-off: `.ci/run` on a clean clone of
-  0549660 with an empty HOME passed in 854 s (14 m 14 s) at the default 8
-  threads and 8 sign-off jobs, alone on the machine; on a clean clone of
-  f50deb1 (the Makefile's includes reordered) it passed in 1,084 s, its
-  placed database byte for byte the working checkout's.
-- The release run R25 is running: one uninterrupted
-  `make signoff RECORD=1 RELEASE=1` in a clean clone of 51fe5d3, with
-  nothing else heavy on the machine. The estimate is about 6.4 h
-  (R14's stages for `scu` and `scu_vt`, 3.3 h on 8 threads; the ECO's
-  stages, about 1.5 h on 14 threads; two sign-off passes of three levels,
-  one level at a time, about 1 h; own checks and hand-off views, about
-  0.6 h). Three sign-off runs side by side used 45.5 of the machine's 47 GB
-  in R24, so the target now runs them one after another.
-- `make signoff` could not start before f50deb1: the ECO's make rules were
-  read after the target that names the ECO's files, so it asked for
-  `/final.gds`. Fixed by the order of the includes. A `make -n` of the
-  target then ran it for real (make runs recipe lines that call `$(MAKE)`
-  even under `-n`): `--record` passes on the working checkout's three
-  databases gave `SIGNOFF PASS` for `scu`, `scu_vt` and `scu_eco1` (29
-  passed); their rows were discarded (`runs/r24-eco1-close.rst`).
-- A preview of the release bars on the working checkout's `scu` and
-  `scu_vt` databases passed every check with `--release` but `drc` and
-  `lvs`, which erred because those checkouts had no GDS; with the GDS
-  written, both passed in a run of their own (`runs/r24-eco1-close.rst`).
-- A split release run was tried and abandoned. Release 1.0's two levels
-  were built in a clean clone of 8457a77 on 8 threads, to take the ECO's
-  stages and sign-off at the release commit afterwards. Its detailed route
-  was killed by the kernel for lack of memory (27.4 GB resident) 1 h 24 min
-  in, while a development ECO stage routed beside it (about 25 GB): the
-  machine has 47 GB. A detailed route of the block and one of the ECO do not
-  fit side by side; the runs are kept one at a time.
-- The `[frozen]` table of `scu_eco1` keeps V7, M8, V8 and M9 (signal routes
-  use M2 to M7, so those layers may change) and lists the
-  116 removed cells by name; it passed in the sign-off read.
+- Margins of `scu_eco1` (R25): setup +5.1 ps, hold +7.0 ps, worst slew
+  316.6 of 320 ps. That slew is on `eco1_n522`, which the new counter flop
+  `u_cfg.g_counter[3].count[6]` (`SDFHx1`, RVT, the flow's rule for flops)
+  drives from `QN` to three counter gates and to the `SI` pin of
+  `u_mac_array.g_band[0].g_column[0].u_column/product_q[21]`, 37.5 um
+  away: the scan stage spliced the counter flop ahead of a MAC array flop,
+  and one pin carries both the function and the scan load. It was read on
+  R24's database, whose DEF R25's equals byte for byte; the stage was not
+  changed.
+- The global clock skew at SS rose from 57 ps to 124 ps, and the clock slew
+  at typical from 37.5 to 48.6 ps at a counter flop. The signoff command
+  sets no limit on global skew, and the port registers stay within 25.5 ps
+  of their mean; which registers make the spread was not looked into.
+- Logic leakage at SS rose from 357.8 to 379.6 uW (6.1%), counted by the
+  ECO's own report; the close stage's 5 ps setup target took 8.2 uW of it
+  (R24).
+- The repair stage's `repair_design` estimates nets by wire-load models on
+  the extracted database (EST-0027) rather than by its parasitics; after its
+  route it left 27 of its 109 slew and capacitance misses, which the hold
+  and close stages cleared. This is the ECO's form of R20's unbuffered
+  `u_axi.fill_hold_line[13]`, recorded in R24.
+- The 8533 grade stays at release 1.1; the same ECO on its database is a
+  later job (`ECO1_START_DB`, `ECO1_START_NETLIST` and `ECO1_PATCH` name the
+  start). Release 1.1 was not built again: R25's record lists which of its
+  inputs changed since 3e01e50 (two added test files that only the patched
+  bench reads) and the one make rule that would have changed what
+  `make signoff-8533` builds, its hand-off views' source, set back in
+  50d8f97 after R25's commit.
+- CI with the ECO's bench and early sign-off: `.ci/run` on a clean clone
+  with an empty HOME passed in 854 s at 0549660 and 1,084 s at f50deb1, at
+  the default 8 threads and 8 sign-off jobs, alone on the machine; at
+  c57a708 it passed in 1,116 s with `SCU_THREADS=6 SIGNOFF_JOBS=6`, beside
+  R25's placement and route.
 
-## Functional ECO 1 (release 1.2, in progress)
+## Functional ECO 1 (release 1.2)
 
-![routed ECO block](runs/scu_eco1.png)
+![routed block of release 1.0](runs/scu_vt.png)
 
-The routed block after Functional ECO 1, from development run R24's
-14-thread chain (3c9de0c, not the release run): the same colors as above,
-with the ECO's 1,137 new cells in magenta, most of them in one cluster
-left of the centre, where the patch stage placed them beside the logic that
-they connect to.
+The ECO's start: release 1.0's routed block after the Vt recovery ECO (run
+R14), in the same colors as the picture at the top. The ECO's 1,137 new
+cells (magenta at the top) sit mostly in one cluster left of the centre,
+where the patch stage placed them beside the logic that they connect to.
 
 Release 1.2 adds the layer counters `LAYER_CYCLES`, `LAYER_PAIRS`,
 `LAYER_FILLS` and `LAYER_WRITEBACKS` (0x30 to 0x3C) and `ID` 0x5C0A_0002,
 as a functional ECO on release 1.0's routed database after the Vt recovery
 ECO (`build/scu_vt/final.odb`). The release 1.0 RTL, scripts and databases
 stay as they are: `eco/eco1.patch` holds the RTL, testbench and model
-changes, and `make eco1-TARGET` runs any target in the patched copy
+changes, and `make eco1-tree-TARGET` runs any target in the patched copy
 `build/eco1`. The plan, its review and the exact counting rules are in
 `doc/spec.rst` (Functional ECO 1), `doc/design_review.rst` (rows U1 to U5)
 and `doc/interface.rst` (Layer counters, Where requests meet).
@@ -257,20 +212,47 @@ whole block again converged but moved flop arrivals by up to 27 ps, and
 the rule made the router read about 500 of the released clock wires as too
 close to the rails.
 
-What has run:
+How it closed, run by run (each record in `runs/`):
 
-- `signoff run signoff/scu_eco1.toml --only design,bench`: 16 of 16 bench
-  items pass with the patched bench, which predicts every counter from the
-  ports; `--only coverage,mutants` passes (100% of lines, 99.4% of branches;
-  the three survivors are release 1.0's, argued equivalent in
-  `runs/f1-function-checks.rst`). The locked bench still passes on `scu`.
-- Trials on the 8533 grade's database (R21) fixed the counters' structure and
-  the route stage. Development runs on a 1 GHz database: R22
-  (`runs/r22-eco1-dev.rst`, the route did not converge) and R23
-  (`runs/r23-eco1-route.rst`: the route converged, the repaired database
-  was finished and read by sign-off, with the misses listed under Open).
-- On the patched RTL: `make eco1-four-state eco1-hit-latency` pass (hit
-  latency 11 cycles, limit 12).
+- R21 (`runs/r21-eco1-trial.rst`), trials on the 8533 grade's database,
+  fixed the counters' structure and the route stage's first form.
+- R22 (`runs/r22-eco1-dev.rst`), on a 1 GHz database rebuilt by release
+  1.0's scripts: the route kept about 700 faults, because the router checked
+  the released clock wires at their non-default rule's double spacing and
+  the new flops' own M2 shapes shorted with kept wires that crossed their
+  places.
+- R23 (`runs/r23-eco1-route.rst`): the route stage lifts the rule from the
+  kept clock nets for the route only, routes the nets that cross a new cell
+  and takes the fill out during the route; the route converged. Routing the
+  whole block again converged too, but moved flop arrivals by up to 27 ps
+  and left setup at -75.8 ps, so the ECO keeps every other wire. Sign-off
+  reads found 981 nets without wires (the global route ran before their old
+  wires were destroyed), hold and counter clock slew misses, and, after the
+  repair stage routed all 7,602 of the patch's nets and neighbours again,
+  -73.4 ps of setup and 108 slew misses. The repair stage now routes only
+  what changed since the routed database, and a hold stage was added.
+- R24 (`runs/r24-eco1-close.rst`): a close stage buffers the violators
+  whose driver may not change flavor and swaps the rest and the cells of
+  setup paths under +5 ps. The whole chain on 14 threads gave a database
+  that passed every sign-off check but `record` (setup +5.1 ps, hold
+  +7.0 ps).
+- R25 (`runs/r25-release-1.2.rst`), the release run, repeated R24's chain
+  at 51fe5d3: its `final.def` equals R24's byte for byte, and all three
+  levels passed with `--release`.
+- The `[frozen]` table of `scu_eco1` keeps V7, M8, V8 and M9 (signal routes
+  use M2 to M7, so those layers may change) and lists the 116 removed cells
+  by name.
+- A split release run was tried before R25 and abandoned: its detailed
+  route was killed for lack of memory (27.4 GB resident) while a
+  development ECO route (about 25 GB) ran beside it on the machine's
+  47 GB. `make signoff` could not start before f50deb1 (the ECO's make
+  rules were read after the target that names its files), and a `make -n`
+  of the target then ran it for real, because make runs recipe lines that
+  call `$(MAKE)` even under `-n`; those sign-off rows were discarded
+  (`runs/r24-eco1-close.rst`).
+- The patched bench: `signoff run signoff/scu_eco1.toml --only design,bench`
+  passes 16 of 16 bench items, predicting every counter from the ports, and
+  CI runs it. The locked bench still passes on `scu` and `scu_vt` (R25).
 
 ## Speed grade 8533
 
