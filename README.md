@@ -169,7 +169,8 @@ Release 1.2 (Functional ECO 1), what it leaves:
   with an empty HOME passed in 854 s at 0549660 and 1,084 s at f50deb1, at
   the default 8 threads and 8 sign-off jobs, alone on the machine; at
   c57a708 it passed in 1,116 s with `SCU_THREADS=6 SIGNOFF_JOBS=6`, beside
-  R25's placement and clock tree.
+  R25's placement and clock tree, and at d1859df (release 1.2's records) in
+  831 s at the defaults, alone on the machine.
 
 ## Functional ECO 1 (release 1.2)
 
