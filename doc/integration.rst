@@ -29,7 +29,9 @@ Release 1.2 adds four read-only layer counters at 0x30 to 0x3C and changes
 ``ID`` to 0x5C0A_0002 (*SCU interface*, Registers and Layer counters). It is
 a functional ECO on release 1.0's routed database after the Vt recovery ECO,
 so the block keeps its pins, outline, macros, power grid and M7 channels, and
-the 8533 grade stays at release 1.1.
+the 8533 grade stays at release 1.1. The database that goes to SoC
+integration is the ECO's, ``build/scu_eco1/final.odb`` of release 1.2 (commit
+51fe5d3, run R25), and ``make handoff`` builds its views.
 
 .. list-table::
    :header-rows: 1

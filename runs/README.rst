@@ -7,6 +7,9 @@ for hold, with ideal clocks before the clock tree, placement or global-route
 parasitics, 5% derates on cells and nets, 10% on the macros and 28/8 ps
 uncertainty. Figures from the signoff command are marked as such.
 
+`Releases <releases.rst>`_ gives each release's release run, how it was made
+and what it leaves, with one section for each release.
+
 .. list-table::
    :header-rows: 1
 

@@ -260,4 +260,4 @@ Not checked
 - The macros' views are typical-only, as at 1 GHz: the hold slack and every
   arc through a macro are estimates.
 - The 1 GHz levels were not run again: no input of their stages changed
-  since 401db95 (README).
+  since 401db95 (`Releases <releases.rst>`_, Release 1.1).

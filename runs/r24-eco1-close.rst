@@ -134,11 +134,11 @@ The whole chain on 14 threads (3c9de0c)
 
 A 7-thread run of the close stage with the 5 ps target was stopped in its
 route, because a release build's detailed route beside it had been killed
-by the kernel for lack of memory (README, Open). The whole ECO chain then
-ran as the release run will run it, ``make build/scu_eco1/final.gds
-build/scu_eco1/final.v`` on 14 threads in the working checkout at 3c9de0c,
-alone on the machine, from the patch stage (the patch's common procedures
-had changed) on the same start database:
+by the kernel for lack of memory (`Releases <releases.rst>`_, Release 1.2,
+How it closed). The whole ECO chain then ran as the release run will run it,
+``make build/scu_eco1/final.gds build/scu_eco1/final.v`` on 14 threads in
+the working checkout at 3c9de0c, alone on the machine, from the patch stage
+(the patch's common procedures had changed) on the same start database:
 
 .. list-table::
    :header-rows: 1
