@@ -236,3 +236,141 @@ does not fit in the machine's memory beside the release run's):
 - R25 built release 1.0's two levels again at 51fe5d3: its ``--record``
   pass wrote their 30 rows of ``runs/signoff.csv`` equal to R14's, and the
   netlists and DEF equal the working checkout's (Repeatability above).
+
+Global clock skew of ``scu_eco1``
+---------------------------------
+
+The signoff command reports a global clock skew at SS (``clock_skew_ns``) of
+56.6 ps on ``scu_vt`` and 123.9 ps on ``scu_eco1``. No limit applies to it.
+
+A probe read each level's ``final.odb`` and ``final.spef`` with the kit's SS
+Liberty and the functional SDC, and took each ``clk`` register's clock
+arrival midway between its early and late value, clock gates and macros left
+out, as ``tests/measure`` does for the port registers. The spread of these
+arrivals is 56.6 and 123.9 ps, the reported figures, and the probe's setup
+WNS at SS is 3.9 and 5.1 ps. Read again with the FF Liberty, it gives hold
+WNS of 2.0 and 7.0 ps, as signed off.
+
+Two changes make the larger spread. The first is the counters' clock
+branch. The 128 counter flops and 12 flag flops are clocked at 395.3 to
+421.4 ps, 35 to 61 ps after the latest register of the start database, and
+``u_cfg.g_counter[0].count[17]`` is the latest sink. Each counter gate hangs
+on ``delaynet_29_clk`` beside ``u_cfg.g_config_gate[0].u_gate`` and copies
+its two levels of ``BUFx12f``, but not its layout. In the final DEF the
+first level stands 12 to 17 um from its gate (0.5 um for the reference
+gate), although the scan stage put it on the gate's place, and drives four
+leaf buffers up to 51 um away over 8.9 to 25.9 fF (3.7 um and 1.4 fF for
+the reference gate). Each counter's 35 flops are spread over about 40 by 50
+to 55 um. No ECO stage balances the clock tree, since no script that
+``eco/eco1.mk`` runs calls a clock tree command. From ``delaybuf_29_clk``, at 275.8 ps for both, the
+counter branch is 61.8 ps slower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (SS, ps)
+     - ``u_cfg.g_config_gate[0]`` to ``u_cfg.feature_low[16]``
+     - ``u_cfg.g_counter[0]`` to ``count[17]``
+   * - wire to the gate, gate
+     - 0.9, 33.9
+     - 3.5, 48.5
+   * - wire, first buffer level
+     - 0.2, 23.9
+     - 1.3, 37.1
+   * - wire, leaf buffer
+     - 0.7, 21.2
+     - 12.8, 29.1
+   * - wire to the flop
+     - 3.1
+     - 13.4
+   * - clock pin arrival
+     - 359.6
+     - 421.4
+
+The second change is the ECO route. 458 of the 1,950 clock nets of
+``scu_vt`` have different wires in ``scu_eco1``'s DEF, among them the port
+net ``clk`` (10.8 fF extracted before, 15.6 fF after) and ``clknet_0_clk``.
+Two of them also gained pins, ``delaynet_29_clk`` the four counter gates
+(1.8 to 3.5 fF, its driver's slew 14.3 to 25.7 ps) and ``clkdelay_net_25``
+the four event flops. Of the clock nets whose wires did not change, 30
+gained and 11 lost more than 0.5 fF, which can only be coupling to changed
+neighbours. Every register of the start database is clocked 6.8 to 28.3 ps
+later (median 12.3 ps), so the spread among them grows from 56.6 to
+62.6 ps. The 43 ``u_cfg`` registers below ``delaynet_29_clk`` moved most,
+27.0 to 28.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin arrival at SS (ps)
+     - ``scu_vt``
+     - ``scu_eco1``
+   * - ``u_fcache.install_line[211]``, earliest on ``scu_vt``
+     - 281.9
+     - 307.3
+   * - ``u_weights.g_store[0].g_half[1].half[81]``, earliest on ``scu_eco1``
+     - 283.9
+     - 297.6
+   * - ``u_ocache.g_tag[45].tag[14]``, latest on ``scu_vt``
+     - 338.5
+     - 356.3
+   * - ``u_cfg.feature_low[10]``, latest of the start database on ``scu_eco1``
+     - 332.5
+     - 360.2
+   * - ``u_cfg.g_counter[0].count[17]``, latest on ``scu_eco1``
+     - n/a
+     - 421.4
+   * - 140 counter and flag flops
+     - n/a
+     - 395.3 to 421.4
+   * - 4 event flops
+     - n/a
+     - 320.7 to 321.8
+   * - clock gate pins (187, then 191)
+     - 122.8 to 254.0
+     - 134.7 to 279.3
+   * - macro clock pins (9)
+     - 304.1 to 336.4
+     - 315.5 to 344.4
+   * - global skew
+     - 56.6
+     - 123.9
+   * - spread of the start database's registers
+     - 56.6
+     - 62.6
+   * - global skew at FF
+     - 50.1
+     - 75.7
+
+No timed path fails at SS or FF. The worst setup slack at SS into or out of the counter
+and flag flops is 59.4 ps, and the worst hold slack at FF into them is
+10.0 ps (``u_cfg.g_counter[1].count[17]``), both above the block's worst.
+Over the 859 registers that moved 20 ps or more, the worst setup slack at SS
+went from 7.7 to 23.0 ps and the worst hold slack at FF from 2.0 to 9.9 ps.
+No port register is among them. The 754 port registers of the start
+database (as ``tests/measure/measure.tcl`` defines them) moved 7.5 to
+16.8 ps with the mean arrival (308.4 to 322.3 ps), and the three new ones,
+``u_cfg.count_event[1]`` to ``[3]``, sit at 321.6 to 321.8 ps. Their worst
+distance from the mean at SS went from 20.0 to 17.4 ps, at
+``u_pair_in.spare_out_row[12]`` both times. Their worst hold slack at FF
+went from 2.1 to 12.5 ps, and their worst setup slack at SS from 7.7 ps
+(``u_axi.m_axi_araddr[39]``) to 6.6 ps (``u_axi.refill_clear``). The path
+from ``u_ocache.refill_valid`` to ``u_axi.refill_clear`` lost 22.5 ps (29.1
+to 6.6 ps). Its launch clock is 17.6 ps later and its capture clock 12.4 ps
+later, which costs 5.2 ps, and its data path is 17.3 ps slower, spread
+over its stages. The largest step is 6.2 ps at ``_26294_``, whose net now
+carries 10.9 fF instead of 9.6 fF.
+
+The probe was a one-off OpenROAD script, run on 4 threads for each level at
+SS and then at FF, which wrote every clock pin's arrival, slew, tree path and
+worst slack through its pins, and every clock tree cell's input and output
+arrival. Short Python scripts compared the two levels, the clock nets'
+capacitance in the SPEF files and their wires in the DEF files. The probe is
+not kept in the repository.
+
+Not checked: the slacks are the worst through each register's pins, and
+only the ``u_axi.refill_clear`` path was traced. The TT corner was not read.
+The probe reads the kit's SEQ Liberty, while the sign-off reads copies
+without the ``when`` conditions of the clock gate arcs, and the skew figures
+agree all the same. Which clock nets the route moved by its own choice and
+which it moved because of the new cells was not separated.
