@@ -111,8 +111,8 @@ SIGNOFF_JOBS ?= 8
 ci:
 	@echo "ci: sign-off function checks"
 	signoff run signoff/scu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function
-	@echo "ci: reference model tests"
-	python3 -m pytest -q model
+	@echo "ci: reference model tests and the recovery ECO's parasitics merge"
+	python3 -m pytest -q model tests/spef_merge
 	@echo "ci: ring chain, hit latency and four-state"
 	bash tests/ring_chain/run.sh
 	bash tests/hit_latency/run.sh
@@ -149,6 +149,7 @@ FORCE:
 # prerequisites, which make expands as it reads the rule
 include eco/vt.mk
 include eco/eco1.mk
+include eco/rec.mk
 include flow/handoff.mk
 include flow/backend.mk
 include grade/grade.mk

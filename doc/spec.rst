@@ -1525,6 +1525,19 @@ on the miss rows and write-back tags (trial R20) met the output tag compare
 at global route but moved the misses into the scheduler's pick, which shares
 the same cycle and a half, so it was not taken.
 
+Hold margin for a rebuild
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 25 ps hold margin was chosen before the grade had been routed. The worst
+hold slack at FF fell from global route to the extracted detailed route by
+10.2 ps at 1 GHz (R14: +11.4 to +1.2 ps) and by 4.7 ps on the grade (R19:
++19.8 to +15.1 ps). R16 stopped in its detailed route and gives only its
+global route figure (+18.4 ps). A rebuild of the grade must keep 16 ps of
+hold margin at the tree and at global route: the larger drift, 10.2 ps, plus
+the closure ECO's own 5 ps, rounded up. The grade's flow keeps 25 ps, so that
+release 1.1 builds as released, and the hold buffer recovery below takes back
+the buffers that hold does not need.
+
 Functional ECO 1
 ----------------
 
@@ -1635,6 +1648,19 @@ the 8533 grade's database.
    first, then sizing, then buffers, hold last; filler cells are placed again
    and the block is extracted.
 
+Release 1.2's scan stage is kept as it is. It spliced
+``u_cfg.g_counter[3].count[6]`` (``SDFHx1``, with ``QN`` as its only output)
+ahead of a MAC array flop 37.5 um away, so one ``QN`` pin drives its
+functional loads and the long scan wire, and ``eco1_n522`` reaches 316.6 of
+320 ps of slew at SS. In the next functional ECO, the scan stage must keep
+every scan link to or from a new flop within 10 um, centre to centre, and
+must drive a longer link from the flop's ``QN`` through a separate ``BUFx2``
+placed beside that flop, so that the functional net carries only the
+buffer's input pin. The 10 um limit holds the scan wire to about 2 fF, under
+30 ps of an ``x1`` flop's ``QN`` slew at SS, because that slew grows by about
+14 ps per fF and reaches 320 ps near 22 fF, and a routed wire in this block
+carries about 0.2 fF per um (17.9 fF over the 91 um of ``eco1_n522``).
+
 Frozen list
 ~~~~~~~~~~~
 
@@ -1656,6 +1682,81 @@ through every chain at its new length; lockstep of the patched RTL against
 the ECO netlist; four-state on the patched RTL; and the hit latency of
 11 cycles. The release 1.0 margins that the ECO must keep are setup
 +3.9 ps and hold +2.0 ps on ``scu_vt``, and the worst slew of 319.5 ps.
+
+Hold buffer recovery
+--------------------
+
+Release 1.3 removes the hold buffers that the 8533 grade does not need, as an
+ECO on release 1.1's hand-off database (``build/8533/build/scu_vt/final.odb``,
+level ``scu_8533_vt``). The grade's flow and settings stay as they are. The
+pins, outline, macros, power grid, M7 channels and clock tree are release
+1.1's, so the SoC's floorplan and top-level routes do not change. The result
+is level ``scu_8533_rec``, signed off with the grade's limits.
+
+A hold buffer is a cell that a hold repair added (``repair_timing -hold``
+names them ``hold`` and a number) and that passes one signal on unchanged to
+the pins after it. ``eco/hold_survey.tcl`` lists every one with the stage that
+added it, the pins that it ends on and its slack in each mode.
+
+Removal rule
+~~~~~~~~~~~~
+
+A hold buffer is removed where its removal leaves hold at FF of at least the
+closure ECO's hold margin (``eco_hold_margin_ps``, 5 ps) on every endpoint
+that it reaches, keeps setup at SS at 5 ps or at its start value where that
+is lower, and adds no slew, capacitance or fanout violation. Scan enable is
+left free, so that the shift paths into ``SI`` are judged together with the
+functional ones. Buffers are worked in batches, the largest leftover slack
+first and one buffer for each endpoint in a batch, so that the buffers of a
+chain or of a shared fan-out go one at a time. The design is timed again
+after each batch on the start database's extraction, in which each joined
+net keeps both of its wires, tied where the buffer stood, and a buffer whose
+removal broke the rule is put back where it was. The stage's report lists
+every buffer kept, with the slack that its removal would leave or the path
+that needs it.
+
+No smaller or slower cell can take a kept buffer's place: ``BUFx2`` is the
+smallest buffer that the flow allows, and all but seven of them are RVT.
+
+Method
+~~~~~~
+
+#. Remove. ``eco/hold_remove.tcl`` applies the rule and records the start
+   database's cells and nets.
+#. Route. The joined nets are routed again with Functional ECO 1's route
+   procedure: fill and decap cells are taken out, the nets whose pins
+   changed, the scan enable tree and the nets of pins left without an access
+   point lose their wires and are routed, and the rows are filled again.
+   Every other net keeps its wires.
+#. Repair and finish. Functional ECO 1's repair, hold, close and finish
+   stages run unchanged on the routed database: flavor swaps first, then
+   sizing, then buffers, each on extracted parasitics.
+
+``make 8533-rec`` builds the level in the grade's tree, ``make 8533-rec-checks``
+runs its own checks, and ``make signoff-8533`` signs it off after the two
+levels of release 1.1. The hand-off views of the grade come from this level.
+
+Frozen list
+~~~~~~~~~~~
+
+Level ``scu_8533_rec`` keeps the ports, pins, pin order, outline, the logic
+(only buffers and sizes may differ), every kept cell's placement and the
+clock tree of ``scu_8533_vt``. The removed hold buffers and the cells that
+the repair stages add (named ``eco1_`` by Functional ECO 1's scripts) are
+listed under ``except``. The layers that ``[frozen]`` keeps are those that
+the route leaves unchanged.
+
+Checks and targets
+~~~~~~~~~~~~~~~~~~
+
+The project's own scripts measure on the routed recovery database: the hold
+buffers before, removed and kept, by unit; cells and cell area against
+``scu_8533_vt`` and the 1 GHz block; cells moved (none); the logic leakage at
+SS and the Vt mix (``tests/measure``, the one script that measures leakage
+for every level, in the functional mode with scan enable held low); scan
+shift through every chain; lockstep of the RTL against the recovery netlist;
+four-state; and the hit latency of 11 cycles. ``tests/measure`` reads the
+placed utilization from the grade's own placed database.
 
 Area
 ----
@@ -1699,10 +1800,17 @@ Status
 
 The RTL is frozen at commit 013e54d. Any later change to ``rtl/`` needs a
 reason from a report, a review finding or a failing test, which its commit
-message gives.
+message gives. Since then one attribute was added (401db95): ``(* keep *)``
+on the four copies of the MAC row register, so that the ``rtl`` check's own
+RTL read keeps the four registers that the netlist has. Synthesis writes the
+same netlist byte for byte (``runs/r14-release.rst``). Functional ECO 1
+changes the RTL only in a patched copy (``eco/eco1.patch``, applied in
+``build/eco1``); ``rtl/`` is the frozen RTL. The outline computed from the
+frozen netlist (Floorplan) is fixed in ``flow/settings.tcl``, and the
+sign-off limits hold it through their die area goal.
 
 The model results above come from the runs that *Models* records, and the
 hit latency of 11 cycles from the hit latency test. Every timing, area and
 power figure in this document is a budget or an estimate, and none was
 measured. Measured figures are recorded in ``runs/`` and in the
-results table of the README.
+targets tables of the README.

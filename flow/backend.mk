@@ -94,9 +94,6 @@ backend-checks: four-state scan-shift lockstep measure
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LEVELS := scu scu_vt scu_eco1
 SIGNOFF_ONE_LEVEL_JOBS ?= 14
-# The 8533 grade's target (grade/grade.mk) still signs its two levels off side by side on
-# SIGNOFF_LEVEL_JOBS cores each
-SIGNOFF_LEVEL_JOBS ?= 5
 RELEASE_REFERENCE := build/reference-1.0
 .PHONY: signoff
 signoff: $(BUILD)/final.gds $(BUILD)/final.v $(VT_BUILD)/final.gds $(VT_BUILD)/final.v \

@@ -6,11 +6,11 @@ GRADE := 8533
 GRADE_TREE := build/$(GRADE)
 GRADE_PATCH := grade/$(GRADE).patch
 GRADE_SIGNOFF_OUT := build/signoff
-GRADE_LEVELS := scu_$(GRADE) scu_$(GRADE)_vt
-# The grade's hand-off views come from its Vt recovery ECO's database, as in release 1.1. The tree's
-# own default (flow/handoff.mk) became the functional ECO's database in release 1.2, which the grade
-# does not build.
-GRADE_HANDOFF_SOURCE := HANDOFF_SOURCE=build/scu_vt
+GRADE_LEVELS := scu_$(GRADE) scu_$(GRADE)_vt scu_$(GRADE)_rec
+# The grade's hand-off views come from its hold buffer recovery ECO's database (release 1.3; release
+# 1.1 wrote them from the Vt recovery ECO's). The tree's own default (flow/handoff.mk) is the
+# functional ECO's database, which the grade does not build.
+GRADE_HANDOFF_SOURCE := HANDOFF_SOURCE=build/scu_rec
 
 # Release 1.0's pins, which the grade's hand-off check compares its abstract with. By default they
 # come from release 1.0's own flow through global placement, where its pins are placed, written out
@@ -48,11 +48,12 @@ reference-lef: $(BUILD)/4_gpl.odb
 	@ln -sf $(abspath $(BUILD)/4_gpl.odb) $(REFERENCE)/source/final.odb
 	$(MAKE) HANDOFF=$(REFERENCE) HANDOFF_SOURCE=$(REFERENCE)/source $(REFERENCE)/scu.lef
 
-# Sign-off of the grade: both levels to GDS, the signoff command on each, their own checks, then the
-# hand-off views, checked against the grade's limits and release 1.0's pins. Release 1.0's pins are
-# built beside the grade's synthesis and floorplan, at the flow's pinned thread count. The signoff
+# Sign-off of the grade: the three levels to GDS, the signoff command on each, their own checks,
+# then the hand-off views, checked against the grade's limits and release 1.0's pins. Release 1.0's
+# pins are built beside the grade's synthesis and floorplan, at the flow's pinned thread count. The
+# levels are signed off one after another on SIGNOFF_ONE_LEVEL_JOBS cores, as at 1 GHz. The signoff
 # command writes the record in a run of its own (it stops with SIGNOFF ERROR on --record with
-# --release), so RECORD=1 RELEASE=1 signs both levels off twice: first with --record, which writes
+# --release), so RECORD=1 RELEASE=1 signs every level off twice: first with --record, which writes
 # runs/signoff.csv, then with --release, which compares the figures with that record.
 signoff-$(GRADE): grade-tree
 	@mkdir -p build; ref_pid=""; \
@@ -61,23 +62,25 @@ signoff-$(GRADE): grade-tree
 	  $(MAKE) reference-lef > build/reference.log 2>&1 & ref_pid=$$!; \
 	fi; \
 	$(MAKE) -C $(GRADE_TREE) build/scu/final.gds build/scu/final.v \
-	  build/scu_vt/final.gds build/scu_vt/final.v || { [ -z "$$ref_pid" ] || wait $$ref_pid; exit 1; }; \
+	  build/scu_vt/final.gds build/scu_vt/final.v build/scu_rec/final.gds build/scu_rec/final.v \
+	  || { [ -z "$$ref_pid" ] || wait $$ref_pid; exit 1; }; \
 	mkdir -p $(GRADE_TREE)/build/scu/logs; status=0; start=$$(date +%s); \
 	for pass in $(or $(strip $(if $(RECORD),record) $(if $(RELEASE),release)),plain); do \
-	  flag=$$([ $$pass = plain ] || echo --$$pass); pids=""; \
+	  flag=$$([ $$pass = plain ] || echo --$$pass); \
 	  for level in $(GRADE_LEVELS); do \
 	    echo "make: signoff run signoff/$$level.toml $$flag"; \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) --out $(GRADE_SIGNOFF_OUT)/$$level $$flag \
-	      > $(GRADE_TREE)/build/scu/logs/signoff_$${level}_$$pass.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	    sleep 60; \
+	    level_start=$$(date +%s); \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_ONE_LEVEL_JOBS) --out $(GRADE_SIGNOFF_OUT)/$$level $$flag \
+	      > $(GRADE_TREE)/build/scu/logs/signoff_$${level}_$$pass.log 2>&1 || status=1; \
+	    tail -n 1 $(GRADE_TREE)/build/scu/logs/signoff_$${level}_$$pass.log; \
+	    echo "make: signoff $$level $$pass took $$(( $$(date +%s) - level_start )) s" \
+	      | tee -a $(GRADE_TREE)/build/scu/logs/times.txt; \
 	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  for level in $(GRADE_LEVELS); do tail -n 1 $(GRADE_TREE)/build/scu/logs/signoff_$${level}_$$pass.log; done; \
 	done; \
 	echo "make: signoff took $$(( $$(date +%s) - start )) s" | tee -a $(GRADE_TREE)/build/scu/logs/times.txt; \
 	$(MAKE) -C $(GRADE_TREE) backend-checks || status=1; \
 	$(MAKE) -C $(GRADE_TREE) vt-checks || status=1; \
+	$(MAKE) -C $(GRADE_TREE) rec-checks || status=1; \
 	if [ -n "$$ref_pid" ]; then \
 	  wait $$ref_pid || { echo "make: release 1.0's pins failed, see build/reference.log"; status=1; }; \
 	fi; \

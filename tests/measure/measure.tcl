@@ -172,6 +172,24 @@ foreach clock [all_clocks] {
     [format "%d port registers, worst %.1f ps from the mean at %s (at most %.0f ps)" $count $worst $worst_name $bar]
 }
 
+# Logic leakage at SS in the functional mode, fill, tap and decap left out. The mode's constraints
+# hold scan_en low, which selects the scan flops' leakage states; with scan_en left free the sum
+# reads about 1.3 uW lower on this block.
+if {$corner eq "slow"} {
+  set scene [sta::cmd_scene]
+  set leakage 0.0
+  set counted 0
+  foreach inst [sta::network_leaf_instances] {
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master isBlock] || [physical_only $master]} {
+      continue
+    }
+    set leakage [expr {$leakage + [lindex [sta::instance_power $inst $scene] 2]}]
+    incr counted
+  }
+  puts [format "measure: logic leakage at SS, func mode: %.1f uW over %d logic cells" [expr {$leakage * 1e6}] $counted]
+}
+
 # Clock pin slew, judged at the typical corner
 if {$corner eq "typical"} {
   set worst 0.0

@@ -1,0 +1,114 @@
+"""Parasitics of nets joined by a removed buffer"""
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+SCRIPT = pathlib.Path(__file__).resolve().parents[2] / "eco" / "spef_merge.py"
+
+SPEF = """*SPEF "ieee 1481-1999"
+*DESIGN "top"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER []
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*NAME_MAP
+*1 a\\[0\\]
+*2 b
+*3 c
+*10 drv
+*11 hold1
+*12 ff
+*13 other
+
+*PORTS
+x I
+
+*D_NET *1 0.003
+*CONN
+*I *10:Y O *D INVx1
+*I *11:A I *D BUFx2
+*CAP
+1 *10:Y 0.001
+2 *1:4 0.001
+3 *11:A 0.001
+*RES
+1 *10:Y *1:4 10
+2 *1:4 *11:A 20
+*END
+
+*D_NET *2 0.0025
+*CONN
+*I *11:Y O *D BUFx2
+*I *12:SI I *D SDFHx1
+*CAP
+1 *11:Y 0.0005
+2 *2:3 0.001
+3 *2:3 *3:7 0.0005
+4 *12:SI 0.0005
+*RES
+1 *11:Y *2:3 5
+2 *2:3 *12:SI 15
+*END
+
+*D_NET *3 0.0015
+*CONN
+*I *13:Y O *D INVx1
+*CAP
+1 *13:Y 0.001
+2 *3:7 *2:3 0.0005
+*RES
+1 *13:Y *3:7 3
+*END
+
+"""
+
+
+def merge(tmp_path, removals):
+    source = tmp_path / "in.spef"
+    source.write_text(SPEF)
+    listing = tmp_path / "removals.txt"
+    listing.write_text(removals)
+    output = tmp_path / "out.spef"
+    result = subprocess.run([sys.executable, str(SCRIPT), str(source), str(listing), str(output)],
+                            capture_output=True, text=True)
+    return result, output
+
+
+def section(text, key):
+    start = text.index(f"*D_NET {key} ")
+    return text[start:text.index("*END", start)]
+
+
+def test_joined_net_keeps_both_wires(tmp_path):
+    result, output = merge(tmp_path, "hold1 a\\[0\\] b\n")
+    assert result.returncode == 0, result.stderr
+    text = output.read_text()
+    kept = section(text, "*1")
+    assert "*D_NET *2 " not in text
+    assert "*11:" not in kept
+    assert "*12:SI" in kept
+    assert kept.count("\n") > section(SPEF, "*1").count("\n")
+    total = float(kept.split()[2])
+    assert total == pytest.approx(0.0055)
+    # The buffer's two pins become nodes tied by a small resistor
+    assert " 0.01 " in kept
+
+
+def test_coupling_follows_the_renamed_node(tmp_path):
+    result, output = merge(tmp_path, "hold1 a\\[0\\] b\n")
+    assert result.returncode == 0, result.stderr
+    other = section(output.read_text(), "*3")
+    assert "*2:" not in other
+    assert "*1:" in other
+
+
+def test_unknown_net_stops(tmp_path):
+    result, _ = merge(tmp_path, "hold1 a\\[0\\] missing\n")
+    assert result.returncode != 0
+    assert "missing is not in" in result.stdout + result.stderr
