@@ -53,6 +53,35 @@ integration is the ECO's, ``build/scu_eco1/final.odb`` of release 1.2 (commit
      - the 16 ``clk`` chains grow by 9 flops each, to 727 or 728; the ports
        and the chain count stay, and the ATPG patterns must be written again
 
+Release 1.3: hold buffer recovery on the 8533 grade
+---------------------------------------------------
+
+Release 1.3 removes the hold buffers that the 8533 grade does not need from
+release 1.1's database (level ``scu_8533_rec``, *SCU specification*, Hold
+buffer recovery). The 1 GHz grade stays at release 1.2. The grade keeps its
+pins, outline, macros, power grid, M7 channels and clock tree, and its views
+are built by ``make 8533-handoff`` from ``build/8533/build/scu_rec``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - update in the SoC for the 8533 grade
+   * - netlist (``scu.v``, ``scu_physical.v``), Liberty, SPEF, GDS
+     - yes: the removed buffers change the netlist, the block's arcs and
+       parasitics, and the cell layers of the GDS
+   * - abstract LEF, pins, outline
+     - no: ``make handoff-check`` compares the abstract with release 1.0's and
+       fails on any difference in the outline or in a pin
+   * - constraints (``scu_func.sdc``, ``scu_shift.sdc``)
+     - no: the grade's constraints are release 1.1's
+   * - software, scan
+     - no: the RTL, the registers and the scan chains are release 1.1's, so
+       the ATPG patterns stand; only the gates between chain neighbours change
+   * - top-level timing
+     - time the SoC again with the new Liberty and SPEF, since the block's
+       hold margins inside are smaller (5 ps where release 1.1 had 15 ps)
+
 Speed grades
 ------------
 

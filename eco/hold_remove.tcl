@@ -5,7 +5,7 @@
 # lower, and adds no slew, capacitance or fanout violation. Scan enable is left free, so the shift
 # paths into SI are timed together with the functional ones. Buffers are removed in batches,
 # largest leftover slack first and no two of one path in a batch, on the start extraction with
-# each joined net's two wires tied where the buffer stood (eco/spef_merge.py). After each batch
+# each joined net drawn again over its pins (eco/spef_merge.py). After each batch
 # the design is timed again, and a buffer whose removal broke a rule is put back. A setup path
 # also loses a little through nets that the batch did not touch, so setup is guarded 1 ps above.
 
@@ -17,6 +17,7 @@ source eco/patch_swap.tcl
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 set start_spef $::env(ECO_START_SPEF)
 set margin_ps $eco_hold_margin_ps
 set setup_floor_ps 5.0
@@ -189,16 +190,40 @@ proc restore_buffer {record} {
   [$inst findITerm Y] connect [$block findNet [dict get $record out_net]]
 }
 
-# Read the start extraction with every removal so far joined in
+# Read the start extraction with every removal so far joined in, each joined net drawn over its
+# pins' places
 proc read_merged_parasitics {removals} {
-  global build_dir start_spef
+  global build_dir start_spef dbu
+  set block [ord::get_db_block]
   set list_file $build_dir/hold_removals.txt
+  set pin_file $build_dir/hold_pins.txt
   set file [open $list_file w]
+  set nets [dict create]
   foreach record $removals {
     puts $file [join [list [dict get $record name] [dict get $record kept] [dict get $record joined]] " "]
+    dict set nets [dict get $record kept] 1
   }
   close $file
-  puts [exec python3 eco/spef_merge.py $start_spef $list_file $build_dir/hold_remove.spef]
+  set file [open $pin_file w]
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        lassign [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+      }
+      puts $file [format "%s/%s %.3f %.3f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      puts $file [format "%s %.3f %.3f" [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  close $file
+  puts [exec python3 eco/spef_merge.py $start_spef $list_file $pin_file $build_dir/hold_remove.spef]
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/hold_remove.spef
   }

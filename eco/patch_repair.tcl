@@ -16,6 +16,11 @@ set_dont_use $dont_use_cells
 set_parasitics
 read_start_database $build_dir
 
+# The grade's flow keeps a 20 ps setup margin, so an ECO on the grade passes the ECO's own
+if {[info exists ::env(ECO_SETUP_MARGIN_PS)]} {
+  set setup_margin_ps $::env(ECO_SETUP_MARGIN_PS)
+}
+
 extract_and_read $build_dir/3_route.odb 3_route
 report_stage eco_route
 

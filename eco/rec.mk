@@ -7,6 +7,8 @@ REC_START_DB ?= $(VT_BUILD)/final.odb
 REC_START_SPEF ?= $(VT_BUILD)/final.spef
 REC_LOGS := $(REC_BUILD)/logs
 REC_THREADS ?= 14
+# Setup target of the repair stage's swaps and repair: the ECO's own, not the grade flow's 20 ps
+REC_SETUP_MARGIN_PS := 5
 REC_TCL := $(ECO1_TCL) eco/patch_swap.tcl
 
 define run_rec_stage
@@ -14,7 +16,7 @@ define run_rec_stage
 	@echo "make: $(1) -> $(2)"
 	@start=$$(date +%s); \
 	SCU_BUILD_DIR=$(REC_BUILD) ECO_START_DB=$(REC_START_DB) ECO_START_SPEF=$(REC_START_SPEF) SCU_THREADS=$(REC_THREADS) \
-	  $(OPENROAD) -no_init -no_splash -exit $(1) 2>&1 \
+	  ECO_SETUP_MARGIN_PS=$(REC_SETUP_MARGIN_PS) $(OPENROAD) -no_init -no_splash -exit $(1) 2>&1 \
 	  | tee $(REC_LOGS)/$(3).log | grep --line-buffered -E '^[a-z_]+: |ERROR|FAIL' \
 	  || { echo "make: $(1) failed, see $(REC_LOGS)/$(3).log"; exit 1; }; \
 	echo "make: $(3) took $$(( $$(date +%s) - start )) s" | tee -a $(REC_LOGS)/times.txt

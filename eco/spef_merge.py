@@ -1,16 +1,21 @@
 #!/usr/bin/env python3
-"""Merge the parasitics of nets joined by removed buffers
+"""Parasitics of nets joined by removed buffers
 
 Each line of the removal list names a removed buffer, the net that stays and the net that is
-joined to it, in the order of removal. The joined net's wire is kept and tied to the staying
-net's wire where the buffer stood, since the incremental route will join the two trees there.
+joined to it, in the order of removal. A joined net's wire is drawn again as a spanning tree over
+its pins' places, at the kit's mean signal wire resistance and capacitance. Joining the two old
+wires instead, which detour through the buffer's place, gave chains of hold buffers several times
+the wire that the route then drew, and so hold slack that the route took back (-22.8 ps at a
+macro pin). Coupling to a rebuilt net or to a removed one is kept as capacitance to ground.
 """
 import argparse
 import re
 import sys
 
-TIE_OHM = 0.01
-NODE_NET = re.compile(r"(\*\d+):")
+# Signal wire per um (the platform's set_wire_rc -signal), in SPEF units
+OHM_PER_UM = 32.3151
+PF_PER_UM = 1.73323e-4
+NODE = re.compile(r"(\*\d+):")
 
 
 def parse(path):
@@ -19,7 +24,6 @@ def parse(path):
         text = spef.read()
     start = text.index("*NAME_MAP")
     first_net = text.index("\n*D_NET", start) + 1
-    header = text[:start]
     names = {}
     ids = {}
     for line in text[start:first_net].splitlines()[1:]:
@@ -27,20 +31,19 @@ def parse(path):
             break
         fields = line.split(None, 1)
         if len(fields) == 2 and fields[0].startswith("*"):
-            names[fields[0]] = fields[1]
+            names[fields[0]] = fields[1].replace("\\", "")
             ids[fields[1].replace("\\", "")] = fields[0]
     sections = {}
     order = []
-    for block in text[first_net:].split("\n*D_NET ")[0:]:
+    for block in text[first_net:].split("\n*D_NET "):
         block = block if block.startswith("*D_NET") else "*D_NET " + block
         key = block.split(None, 2)[1]
-        sections[key] = block
+        sections[key] = block.rstrip("\n") + "\n\n"
         order.append(key)
-    return header, text[start:first_net], names, ids, sections, order
+    return text[:first_net], names, ids, sections, order
 
 
 def read_section(block):
-    """Connections, capacitances and resistances of one D_NET section"""
     part = None
     conns, caps, ress = [], [], []
     for line in block.splitlines()[1:]:
@@ -52,19 +55,15 @@ def read_section(block):
         elif part == "*CONN":
             conns.append(line)
         elif part == "*CAP":
-            fields = line.split()
-            caps.append(fields[1:])
+            caps.append(line.split()[1:])
         elif part == "*RES":
-            fields = line.split()
-            ress.append(fields[1:])
+            ress.append(line.split()[1:])
     return conns, caps, ress
 
 
 def write_section(key, conns, caps, ress):
     total = sum(float(cap[-1]) for cap in caps)
-    lines = [f"*D_NET {key} {total:g}", "*CONN"]
-    lines += conns
-    lines.append("*CAP")
+    lines = [f"*D_NET {key} {total:g}", "*CONN"] + conns + ["*CAP"]
     lines += [f"{index} {' '.join(cap)}" for index, cap in enumerate(caps, 1)]
     lines.append("*RES")
     lines += [f"{index} {' '.join(res)} " for index, res in enumerate(ress, 1)]
@@ -72,105 +71,113 @@ def write_section(key, conns, caps, ress):
     return "\n".join(lines) + "\n\n"
 
 
+def read_pins(path):
+    """Places of the joined nets' pins in um, by instance/pin or port name"""
+    places = {}
+    with open(path) as pins:
+        for line in pins:
+            fields = line.split()
+            if len(fields) == 3:
+                places[fields[0].replace("\\", "")] = (float(fields[1]), float(fields[2]))
+    return places
+
+
+def spanning_tree(conns, places, names, net):
+    """Capacitances and resistances of a tree over the pins, grown from the driver"""
+    nodes = []
+    for line in conns:
+        fields = line.split()
+        node, direction = fields[1], fields[2]
+        if fields[0] == "*I":
+            instance, pin = node.rsplit(":", 1)
+            place_name = f"{names.get(instance, instance)}/{pin}"
+        else:
+            place_name = names.get(node, node).replace("\\", "")
+        if place_name not in places:
+            sys.exit(f"spef_merge: no place for {place_name} of {net}")
+        driver = (fields[0] == "*I" and direction == "O") or (fields[0] == "*P" and direction == "I")
+        nodes.append((not driver, node, places[place_name]))
+    nodes.sort()
+    caps = {node: 0.0 for _, node, _ in nodes}
+    ress = []
+    joined = [nodes[0]]
+    waiting = nodes[1:]
+    while waiting:
+        best = None
+        for index, (_, node, (x, y)) in enumerate(waiting):
+            for _, other, (u, v) in joined:
+                length = abs(x - u) + abs(y - v)
+                if best is None or length < best[0]:
+                    best = (length, index, other)
+        length, index, other = best
+        item = waiting.pop(index)
+        joined.append(item)
+        caps[item[1]] += PF_PER_UM * length / 2
+        caps[other] += PF_PER_UM * length / 2
+        ress.append([other, item[1], f"{max(OHM_PER_UM * length, 0.01):.4g}"])
+    return [[node, f"{cap:.6g}"] for node, cap in caps.items()], ress
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("spef")
     parser.add_argument("removals", help="lines of: buffer kept_net joined_net")
+    parser.add_argument("pins", help="lines of: instance/pin or port, x and y in um")
     parser.add_argument("output")
     args = parser.parse_args()
 
-    header, name_map, names, ids, sections, order = parse(args.spef)
+    head, names, ids, sections, order = parse(args.spef)
+    places = read_pins(args.pins)
     with open(args.removals) as removals:
         entries = [line.split() for line in removals if line.strip()]
 
-    nets = {}
-    renamed = {}
-    gone = set()
-    kept_before = set()
-    next_node = {}
-
-    # Names are compared without their escapes, which the database and SPEF place differently
     def key_of(name):
         plain = name.replace("\\", "")
         if plain not in ids:
             sys.exit(f"spef_merge: {name} is not in {args.spef}")
         return ids[plain]
 
-    def network(key):
-        if key not in nets:
-            nets[key] = read_section(sections[key])
-            numbers = [int(node.rsplit(":", 1)[1]) for cap in nets[key][1] for node in cap[:-1]
-                       if node.startswith(key + ":") and node.rsplit(":", 1)[1].isdigit()]
-            next_node[key] = max(numbers, default=0) + 1
-        return nets[key]
-
-    def new_node(key):
-        node = f"{key}:{next_node[key]}"
-        next_node[key] += 1
-        return node
-
+    # Join the connections in the order of removal; the buffer's pins leave them
+    conns = {}
+    gone = set()
     for buffer, kept_name, joined_name in entries:
-        buffer_key = key_of(buffer)
-        kept, joined = key_of(kept_name), key_of(joined_name)
-        kept_conns, kept_caps, kept_ress = network(kept)
-        joined_conns, joined_caps, joined_ress = network(joined)
+        buffer_key, kept, joined = key_of(buffer), key_of(kept_name), key_of(joined_name)
+        for key in (kept, joined):
+            if key not in conns:
+                conns[key] = read_section(sections[key])[0]
+        conns[kept] = [line for line in conns[kept] + conns[joined]
+                       if not line.split()[1].startswith(buffer_key + ":")]
+        del conns[joined]
+        gone.update((joined, buffer_key))
+    rebuilt = set(conns)
 
-        # Join the two networks through the buffer's pins, which become nodes of the kept net
-        mapping = {}
-        for cap in joined_caps:
-            for node in cap[:-1]:
-                if node.startswith(joined + ":") and node not in mapping:
-                    mapping[node] = new_node(kept)
-        tie = []
-        for conns in (kept_conns, joined_conns):
-            for line in conns:
-                pin = line.split()[1]
-                if pin.startswith(buffer_key + ":"):
-                    tie.append(pin)
-        for pin in tie:
-            mapping[pin] = new_node(kept)
-        if joined in kept_before:
-            for node, mapped in list(renamed.items()):
-                if mapped in mapping:
-                    renamed[node] = mapping[mapped]
-        renamed.update(mapping)
-        kept_before.add(kept)
-        gone.add(buffer_key)
-
-        def rename(node):
-            return mapping.get(node, node)
-
-        conns = [line for line in kept_conns + joined_conns if line.split()[1] not in tie]
-        caps = [[rename(node) for node in cap[:-1]] + [cap[-1]] for cap in kept_caps + joined_caps]
-        ress = [[rename(res[0]), rename(res[1]), res[2]] for res in kept_ress + joined_ress]
-        for pin in tie:
-            if not any(mapping[pin] in cap[:-1] for cap in caps):
-                caps.append([mapping[pin], "0"])
-        if len(tie) == 2:
-            ress.append([mapping[tie[0]], mapping[tie[1]], f"{TIE_OHM}"])
-        nets[kept] = (conns, caps, ress)
-        gone.add(joined)
-        del nets[joined]
-
-    # Write every section, with the coupling capacitances of other nets pointed at the renamed nodes
     with open(args.output, "w") as output:
-        output.write(header)
-        output.write(name_map)
+        output.write(head)
         for key in order:
             if key in gone:
                 continue
-            if key in nets:
-                conns, caps, ress = nets[key]
-                caps = [[renamed.get(node, node) for node in cap[:-1]] + [cap[-1]] for cap in caps]
-                output.write(write_section(key, conns, caps, ress))
+            if key in rebuilt:
+                caps, ress = spanning_tree(conns[key], places, names, names.get(key, key))
+                output.write(write_section(key, conns[key], caps, ress))
                 continue
             block = sections[key]
-            if gone and not gone.isdisjoint(NODE_NET.findall(block)):
-                conns, caps, ress = read_section(block)
-                caps = [[renamed.get(node, node) for node in cap[:-1]] + [cap[-1]] for cap in caps]
-                block = write_section(key, conns, caps, ress)
-            output.write(block if block.endswith("\n\n") else block.rstrip("\n") + "\n\n")
-    print(f"spef_merge: {len(entries)} buffers removed and their nets joined, wrote {args.output}")
+            touched = gone | rebuilt
+            if touched.isdisjoint(NODE.findall(block)):
+                output.write(block)
+                continue
+            own_conns, caps, ress = read_section(block)
+            own = {line.split()[1] for line in own_conns}
+            grounded = []
+            for cap in caps:
+                if len(cap) == 3:
+                    mine, other = (cap[0], cap[1]) if cap[0].startswith(key + ":") or cap[0] in own else (cap[1], cap[0])
+                    match = NODE.match(other)
+                    if match and match.group(1) in touched:
+                        cap = [mine, cap[2]]
+                grounded.append(cap)
+            output.write(write_section(key, own_conns, grounded, ress))
+    print(f"spef_merge: {len(entries)} buffers removed, {len(rebuilt)} joined nets drawn from their pins, "
+          f"wrote {args.output}")
 
 
 if __name__ == "__main__":

@@ -69,13 +69,23 @@ x I
 """
 
 
-def merge(tmp_path, removals):
+PINS = """drv/Y 0 0
+hold1\\/A 30 20
+hold1/Y 31 20
+ff/SI 10 0
+other/Y 5 5
+"""
+
+
+def merge(tmp_path, removals, pins=PINS):
     source = tmp_path / "in.spef"
     source.write_text(SPEF)
     listing = tmp_path / "removals.txt"
     listing.write_text(removals)
+    places = tmp_path / "pins.txt"
+    places.write_text(pins)
     output = tmp_path / "out.spef"
-    result = subprocess.run([sys.executable, str(SCRIPT), str(source), str(listing), str(output)],
+    result = subprocess.run([sys.executable, str(SCRIPT), str(source), str(listing), str(places), str(output)],
                             capture_output=True, text=True)
     return result, output
 
@@ -85,7 +95,7 @@ def section(text, key):
     return text[start:text.index("*END", start)]
 
 
-def test_joined_net_keeps_both_wires(tmp_path):
+def test_joined_net_is_drawn_from_its_pins(tmp_path):
     result, output = merge(tmp_path, "hold1 a\\[0\\] b\n")
     assert result.returncode == 0, result.stderr
     text = output.read_text()
@@ -93,19 +103,25 @@ def test_joined_net_keeps_both_wires(tmp_path):
     assert "*D_NET *2 " not in text
     assert "*11:" not in kept
     assert "*12:SI" in kept
-    assert kept.count("\n") > section(SPEF, "*1").count("\n")
+    # 10 um from the driver to the flop, not the 60 um detour through the buffer
     total = float(kept.split()[2])
-    assert total == pytest.approx(0.0055)
-    # The buffer's two pins become nodes tied by a small resistor
-    assert " 0.01 " in kept
+    assert total == pytest.approx(10 * 1.73323e-4)
+    assert "*10:Y *12:SI 323.2" in kept
 
 
-def test_coupling_follows_the_renamed_node(tmp_path):
+def test_coupling_to_a_joined_net_goes_to_ground(tmp_path):
     result, output = merge(tmp_path, "hold1 a\\[0\\] b\n")
     assert result.returncode == 0, result.stderr
     other = section(output.read_text(), "*3")
     assert "*2:" not in other
-    assert "*1:" in other
+    assert "*3:7 0.0005" in other
+    assert float(other.split()[2]) == pytest.approx(0.0015)
+
+
+def test_missing_place_stops(tmp_path):
+    result, _ = merge(tmp_path, "hold1 a\\[0\\] b\n", pins="drv/Y 0 0\n")
+    assert result.returncode != 0
+    assert "no place for ff/SI" in result.stdout + result.stderr
 
 
 def test_unknown_net_stops(tmp_path):
