@@ -205,8 +205,12 @@ proc read_merged_parasitics {removals} {
   }
   close $file
   set file [open $pin_file w]
+  # A net kept in one batch may be joined to another in a later one
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] found x y
       if {!$found} {
