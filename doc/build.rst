@@ -84,9 +84,12 @@ built in ``build/8533``. Any target above runs there as
 
    make 8533-place       # the grade through detailed placement, build/8533/build/scu/5_place.odb
    make 8533-gds         # the grade's closed block to GDS
-   make signoff-8533     # both levels of the grade, signoff on each (RECORD=1 RELEASE=1: a --record pass,
-                         # then a --release pass), own checks,
-                         # hand-off views and their check against release 1.0's pins (REFERENCE_LEF, by
-                         # default build/reference/scu.lef, written by release 1.0's flow through
-                         # global placement beside the grade's run)
+   make 8533-rec         # hold buffer recovery on build/8533/build/scu_vt/final.odb, into build/8533/build/scu_rec
+   make 8533-rec-gds 8533-rec-checks  # its GDS; four-state, hit latency, scan shift, lockstep, measure and the
+                         # hold buffer survey of the start and final databases on it
+   make signoff-8533     # the grade's three levels, signoff on each one after another (RECORD=1 RELEASE=1:
+                         # a --record pass, then a --release pass), own checks,
+                         # hand-off views of scu_8533_rec and their check against release 1.0's pins
+                         # (REFERENCE_LEF, by default build/reference/scu.lef, written by release 1.0's
+                         # flow through global placement beside the grade's run)
    make reference-lef    # release 1.0's pins alone, build/reference/scu.lef

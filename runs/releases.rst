@@ -314,6 +314,18 @@ What it leaves
 Release 1.3
 -----------
 
-Release 1.3, hold-buffer recovery on the 8533 grade (level
-``scu_8533_rec``), is in development. Its section is written when its
-release run is recorded.
+Release 1.3, hold buffer recovery on the 8533 grade (level
+``scu_8533_rec``), is in development. R26 (``r26-hold-recovery-dev.rst``)
+built the level on release 1.1's database in the working checkout.
+
+The release run is ``make signoff-8533 RECORD=1 RELEASE=1`` in a clean clone
+at one commit. It builds release 1.0's pins, ``scu_8533`` and ``scu_8533_vt``
+as R19 did (about 3.5 hours, 2.4 of them the grade's detailed route on the
+pinned 8 threads), then ``scu_8533_rec`` (about 2 hours on 14 threads), signs
+the three levels off twice (about 1.2 hours), and runs the own checks and the
+views. That is about 7 hours, more than one session can hold, so the run is
+split in two makes in the same clone at the same commit: first the databases
+and GDS of the three levels (``make 8533-build/scu/final.gds`` and the like),
+then ``make signoff-8533 RECORD=1 RELEASE=1``, which finds every database up
+to date by its inputs' content and goes on to the sign-off passes, the
+checks and the views.

@@ -27,7 +27,7 @@ has `scu_8533` and `scu_8533_vt`.
 | 1.0 | 401db95 | R14 | `scu`, `scu_vt` |
 | 1.1 | 3e01e50 | R19 | 1.0 unchanged, and the speed grade 8533 |
 | 1.2 | 51fe5d3 | R25 | Functional ECO 1: four read-only layer counters, `ID` 0x5C0A_0002 |
-| 1.3 | | | in development (Targets of release 1.3) |
+| 1.3 | | | hold buffer recovery on the 8533 grade, `scu_8533_rec`: in development (R26) |
 
 How each release was made and what it leaves: `runs/releases.rst`. Run
 records: `runs/README.rst`. `runs/signoff.csv` holds the recorded figures.
@@ -57,7 +57,7 @@ verdicts. `scu_eco1`: R25 (`make signoff RECORD=1 RELEASE=1`, clean clone of
 | clock slew at typical | at most 60 ps | 37.5 ps | 37.5 ps | 48.6 ps |
 | power on the workload, TT | | 82.68 mW | 82.57 mW | 82.61 mW |
 | leakage, TT, with macros | | 1.226 mW | 1.201 mW | 1.205 mW |
-| logic leakage at SS, hot idle (`eco/vt_recovery.tcl`) | | 522.5 uW | 359.1 uW, 31.3% less | 379.6 uW, against 357.8 uW on its start (`eco/patch_close.tcl`) |
+| logic leakage at SS, hot idle (`eco/vt_recovery.tcl`; `scu_eco1`: `tests/measure`) | | 522.5 uW | 359.1 uW, 31.3% less | 381.2 uW, against 359.1 uW (read in R26 from R25's databases) |
 | static IR drop per rail | 3% | 1.75% VDD, 1.86% VSS | 1.75%, 1.86% | 1.75%, 1.85% |
 | routing, DRC, LVS | clean | clean | clean | clean |
 | gate-level bench, equivalence, crossings | pass | pass | pass | pass, patched bench |
@@ -156,6 +156,7 @@ make eco1 eco1-gds eco1-checks eco1-picture eco1-ref-counts eco1-tree-TARGET  # 
 make handoff handoff-check           # hand-off views and their check
 make signoff RECORD=1 RELEASE=1      # three levels, --record then --release
 make 8533-TARGET signoff-8533 reference-lef   # the 8533 grade, build/8533
+make 8533-rec 8533-rec-gds 8533-rec-checks     # hold buffer recovery, build/8533/build/scu_rec
 make pin-places model
 ```
 
@@ -166,7 +167,7 @@ make ci
 ```
 
 It runs `signoff run signoff/scu.toml --only lock,design,bench,coverage,mutants`,
-the reference model tests, the ring-chain, hit-latency and four-state tests, the flow
+the reference model tests and those of the recovery ECO's parasitics merge, the ring-chain, hit-latency and four-state tests, the flow
 through global placement, `signoff run --early` on the placed database and
 the floorplan target check, then the 8533 grade's flow through global
 placement and `signoff run signoff/scu_8533.toml --early` on it, and last the
