@@ -247,6 +247,15 @@ and what it leaves, with one section for each release.
      - 0
      - 0 router markers, 0 DRC markers on all three
      - 9,983 um2, 63,379 cells (``scu_eco1``)
+   * - `R26 <r26-hold-recovery-dev.rst>`_
+     - 0866b8b, working checkout on R19's grade databases, 14 threads
+     - hold buffer recovery ``scu_8533_rec`` to GDS, signoff without --record, own checks
+     - +5.2 (signoff)
+     - 0
+     - +5.1 signoff
+     - 0
+     - 0 router markers, 0 DRC markers (signoff)
+     - 9,833 um2, 61,636 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group
@@ -261,7 +270,9 @@ and what it leaves, with one section for each release.
 ``make eco1-picture``: the same colors, with the ECO's 1,137 new cells in
 magenta. R24's 14-thread chain (3c9de0c) drew the same file from the same
 ``final.def``. ``scu_8533_vt.png`` is the 8533 grade's routed block of R19 after its Vt
-recovery ECO. ``scu_final.png`` is the routed block of R12 (the same as R11's and R14's),
+recovery ECO, and ``scu_8533_rec_r26.png`` the same block after R26's hold
+buffer recovery (``make 8533-rec-picture``, the repairs' 8 buffers in
+magenta). ``scu_final.png`` is the routed block of R12 (the same as R11's and R14's),
 ``scu_vt.png`` the same block after the Vt recovery ECO of R14, and
 ``scu_place.png`` the placed
 block of R5 (blue RVT, orange LVT, red SLVT, grey macros, green hatching the

@@ -255,3 +255,165 @@ database was stopped in its first iteration, because it and the hold stage's
 route together ran the machine out of memory, and the kernel killed the hold
 stage. The hold stage was then run again alone. So the route fix is written
 but not yet tested, and this chain carries the 53 faults.
+
+The hold stage's repair put 8 ``eco1_hold_*`` buffers on the 8 endpoints
+under 5 ps, and its route of 727 nets (the new buffers' nets, their
+neighbours' and the scan_en tree) ended with no fault, so the 53 faults of
+the route stage were gone with it. The close stage swapped one driver to a
+faster flavor for two slew violations at SS. Stage times: hold 1,070 s,
+close 237 s, finish 143 s.
+
+.. code-block:: text
+
+   patch_hold: setup 5.3 -> 5.2 ps, hold 3.7 -> 5.1 ps
+   patch_close: setup 5.2 -> 5.2 ps, hold 5.1 -> 5.1 ps, electrical violations 2 -> 0 at slow, 0 -> 0 at fast
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/scu_8533_rec.toml`` (no ``--record``, no
+``--release``) on the routed database gave 28 passed and two failures:
+
+.. code-block:: text
+
+   FAIL  frozen       11 of 12 items passed, 180 s
+           fail listed: 1 frozen.except names that match no change: eco1_*
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for scu_8533_rec: run once with --record, and commit it
+   SIGNOFF FAIL scu_8533_rec (not signed off): 28 passed; failed: frozen, record
+
+Cells that the repair stages add change no start cell, so ``eco1_*`` was
+dropped from ``except``, and ``--only frozen`` then passed (12 of 12, with
+V7, M8, V8 and M9 kept). ``record`` needs the release run's ``--record``
+pass. Every other check passed, routing, DRC, LVS and both modes' timing
+among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (signoff unless a script is named)
+     - ``scu_8533_vt`` (R19)
+     - ``scu_8533_rec`` (R26)
+   * - setup, func, SS
+     - +5.2 ps
+     - +5.2 ps
+   * - hold, FF, func and shift
+     - +15.0 ps
+     - +5.1 ps
+   * - setup, shift, SS
+     - +6.29 ns
+     - +6.33 ns
+   * - cells placed, cell area
+     - 69,687, 10,420 um2
+     - 61,636, 9,833 um2
+   * - cells added, removed, resized, moved
+     - none added or moved
+     - 8, 8,059, 1, 0
+   * - nets routed again
+     -
+     - 16,297
+   * - power on the workload, TT
+     - 88.24 mW
+     - 87.75 mW
+   * - clock skew, clock slew, port skew
+     - 68 ps, 36.8 ps, 29.9 ps
+     - 66.7 ps, 36.4 ps, 29.0 ps
+   * - static IR drop, worst rail
+     - 1.98%
+     - 1.98%
+   * - logic leakage at SS, func mode (``tests/measure``)
+     - 420.9 uW (``eco/vt_recovery.tcl``, the same count)
+     - 413.1 uW
+   * - SLVT, LVT, RVT (``tests/measure``)
+     - 2.2%, 6.6%, 91.2%
+     - 2.5%, 7.4%, 90.1%
+   * - placed utilization (``tests/measure``)
+     - 56.3%
+     - 56.3%, read from the grade's own placed database
+
+``make 8533-rec-checks`` passed: scan shift through all 17 chains (16 of 718
+or 719 flops, one of 100), lockstep of the RTL against the recovery netlist
+(four seeds of 100,000 cycles), four-state, the hit latency of 11 cycles,
+``tests/measure`` and the hold buffer survey of both databases, which found
+every kept buffer in the removal report and no removed one left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - hold buffers before
+     - removed
+     - kept
+   * - output cache
+     - 2,784
+     - 2,410
+     - 374
+   * - ending on logic
+     - 2,033
+     - 1,279
+     - 754
+   * - feature cache
+     - 1,339
+     - 604
+     - 735
+   * - MAC array
+     - 1,318
+     - 1,152
+     - 166
+   * - weights
+     - 1,017
+     - 919
+     - 98
+   * - scheduler
+     - 944
+     - 786
+     - 158
+   * - AXI
+     - 833
+     - 734
+     - 99
+   * - pair input, configuration, ring node
+     - 207
+     - 175
+     - 32
+   * - all
+     - 10,475
+     - 8,059
+     - 2,416
+
+The removal report keeps 2,403 buffers for hold (the drawn-net slack that
+removing them would leave is under 5 ps) and 13 for setup paths that need
+them. Leakage falls by only 7.8 uW, 1.9%: a hold buffer is a ``BUFx2`` RVT,
+the kit's buffer with the least leakage. The grade's leakage above the 1 GHz
+block (413.1 against 359.1 uW) lies in its faster and larger logic, not in
+its hold buffers. Cell area falls by 5.6%, below the 1 GHz block's.
+
+Releases 1.0, 1.1 and 1.2
+-------------------------
+
+This was read from the repository, not built. Since 51fe5d3 (release 1.2),
+the only changed file that a build stage of releases 1.0, 1.1 or 1.2 reads is
+``eco/patch_repair.tcl``. It now reads its setup target from
+``ECO_SETUP_MARGIN_PS`` where that is set, and ``eco/eco1.mk`` does not set
+it, so release 1.2's repair stage runs the same commands. Its input hash has
+changed, so ``make signoff`` runs the functional ECO again from its repair
+stage. ``tests/measure/measure.tcl`` gains a leakage line and keeps its
+verdicts. ``grade/grade.mk`` now builds and signs off ``scu_8533_rec`` and
+writes the grade's views from it. Release 1.1's two levels are built by the
+same stages with the same inputs as in R19.
+
+What failed or went unchecked
+-----------------------------
+
+- The route stage's wider fault passes are written and not yet tested (see
+  above). In this chain the hold stage's route cleared the 53 faults.
+- Versions A and B's chains were stopped. A ran only to its route, and B to
+  its repair.
+- ``signoff`` ran without ``--record`` and ``--release``, and no hand-off
+  view of ``scu_8533_rec`` was built.
+- The survey's one-buffer leftover on the final database still shows 165
+  kept buffers at 5 ps or more. That figure counts only the buffer's own
+  delay on the old wires, and the removal stage kept them on its drawn-net
+  timing. They were not tried one by one on routed parasitics.
+- One test of the wider passes was stopped, and the OOM killer ended one
+  hold stage. Two routes at once do not fit in the machine's memory.

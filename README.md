@@ -97,14 +97,36 @@ Both columns: R19 (`make signoff-8533 RECORD=1 RELEASE=1`, clean clone of
 
 ### Targets of release 1.3
 
-Release 1.3, hold-buffer recovery on the 8533 grade (level `scu_8533_rec`),
-is in development; its targets table goes here once its release run is
-recorded.
+Release 1.3, hold buffer recovery on the 8533 grade (level `scu_8533_rec`),
+is in development and not signed off. Its release run is still to come
+(`runs/releases.rst`). The column below is the development run R26 on
+release 1.1's database in the working checkout (scripts of 0866b8b, the route
+stage's first fault passes of 5e721f7), signed off without `--record` or
+`--release`.
+
+| target | limit at 937.5 ps | `scu_8533_rec`, R26 (development) |
+|---|---|---|
+| verdict | SIGNOFF PASS | not signed off: 28 passed, `record` has no row yet; `frozen` failed on an `except` entry, then passed alone after the entry was dropped |
+| hold buffers (`eco/hold_survey.py`) | | 10,475 before, 8,059 removed, 2,416 kept, each with its reason |
+| cells placed and routed, cell area | | 61,636, 9,833 um2 (R19: 69,687, 10,420 um2; 1 GHz: 62,358, 9,846 um2); 8 added, none moved |
+| clk setup, func, SS | met | +5.2 ps |
+| clk hold, FF, func and shift | met | +5.1 ps |
+| setup, shift, SS | met | +6.33 ns |
+| nets routed again | | 16,297 |
+| power on the workload, TT | | 87.75 mW |
+| logic leakage at SS, func mode (`tests/measure`) | | 413.1 uW (R19's `scu_8533_vt`: 420.9 uW; 1 GHz `scu_vt`: 359.1 uW) |
+| static IR drop, worst rail | 3% | 1.98% |
+| routing, DRC, LVS | clean | clean |
+| SLVT, RVT share (`tests/measure`) | at most 32%, at least 30% | 2.5%, 90.1% |
+| scan shift, lockstep, four-state, hit latency | pass | 17 of 17 chains, pass, pass, 11 cycles |
+| hand-off views (`tests/handoff`) | built, read back | not built yet |
 
 ## Open
 
-Nothing in sign-off is pending (`signoff/pending` is gone). Limits of the
-evidence, detailed in `runs/releases.rst`:
+Nothing in sign-off is pending (`signoff/pending` is gone). Release 1.3 is
+not signed off: its release run, its views and the test of the route stage's
+wider fault passes are still to come. Limits of the evidence, detailed in
+`runs/releases.rst`:
 
 - SRAM macros have typical-only views and no layout: arcs through them, the
   hold slack of `scu` and `scu_vt` and the macro power are estimates.
