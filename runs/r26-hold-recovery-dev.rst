@@ -417,3 +417,8 @@ What failed or went unchecked
   timing. They were not tried one by one on routed parasitics.
 - One test of the wider passes was stopped, and the OOM killer ended one
   hold stage. Two routes at once do not fit in the machine's memory.
+- ``violator_pins`` in ``eco/patch_swap.tcl`` returns the report's pin
+  names without escapes, and ``findITerm`` finds no pin whose instance name
+  has brackets. A violating net is still found through any other pin of it
+  whose name has none, and the removal stage escapes the names itself. The
+  functional ECO's stages were left as they are.

@@ -146,8 +146,9 @@ wider fault passes are still to come. Limits of the evidence, detailed in
   with an empty HOME passed in 854 s at 0549660 and 1,084 s at f50deb1, at
   the default 8 threads and 8 sign-off jobs, alone on the machine; at
   c57a708 it passed in 1,116 s with `SCU_THREADS=6 SIGNOFF_JOBS=6`, beside
-  R25's placement and clock tree, and at d1859df (release 1.2's records) in
-  831 s at the defaults, alone on the machine.
+  R25's placement and clock tree, at d1859df (release 1.2's records) in
+  831 s at the defaults, alone on the machine, and at 327ab4b in 1,000 s
+  with `SCU_THREADS=4 SIGNOFF_JOBS=4`, beside a 10-thread route test.
 
 ## Layout of the repository
 
