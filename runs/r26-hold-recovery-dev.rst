@@ -405,8 +405,13 @@ same stages with the same inputs as in R19.
 What failed or went unchecked
 -----------------------------
 
-- The route stage's wider fault passes are written and not yet tested (see
-  above). In this chain the hold stage's route cleared the 53 faults.
+- The route stage's wider fault passes were tested only in part. After the
+  chain, the first pass ran on a copy of its route stage's database (53
+  faults) on 10 threads: 576 nets within 2 um of the faults and the scan_en
+  tree, 1,043 nets in all, were routed again, and the detailed route's
+  iterations read 9,419, 935, 409, 69, 31, 29, 14 and 14 faults in 50
+  minutes, at about 7 minutes an iteration, when the session ended. In this
+  chain the hold stage's route cleared the 53 faults.
 - Versions A and B's chains were stopped. A ran only to its route, and B to
   its repair.
 - ``signoff`` ran without ``--record`` and ``--release``, and no hand-off
