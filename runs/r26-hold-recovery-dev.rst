@@ -410,12 +410,25 @@ What failed or went unchecked
   faults) on 10 threads: 576 nets within 2 um of the faults and the scan_en
   tree, 1,043 nets in all, were routed again, and the detailed route's
   iterations read 9,419, 935, 409, 69, 31, 29, 14 and 14 faults in 50
-  minutes, at about 7 minutes an iteration, when the session ended. In this
-  chain the hold stage's route cleared the 53 faults.
+  minutes, when the session ended (iterations 4 to 7 took 1 to 7 minutes
+  each). In this chain the hold stage's route cleared the 53 faults. 11 of
+  the 14 faults left involve the window entries' gated clock nets
+  (``clknet_0_u_sched.g_entry[*].entry_clock``), which a pass routes again
+  with their double-spacing rule, and 3 are M3 spacing to ``VSS``; 24 of the
+  first route's 53 involve the same clock nets. The release (19eeb15) went back to this chain's first form,
+  so that it runs the chain that was run to sign-off.
 - Versions A and B's chains were stopped. A ran only to its route, and B to
   its repair.
-- ``signoff`` ran without ``--record`` and ``--release``, and no hand-off
-  view of ``scu_8533_rec`` was built.
+- ``signoff`` ran without ``--record`` and ``--release``.
+- The hand-off views of this chain's database were built after it, in the
+  next session (2026-12-27, 00:05 to 00:15 UTC, 3 threads, 603 s, beside the
+  release run's first make): ``make -C build/8533 HANDOFF_SOURCE=build/scu_rec
+  handoff handoff-check`` with the grade's limits and R19's release 1.0 pins.
+  ``tests/handoff`` gave 58 passed and 0 failed, and its self-test passed.
+  Port hold at FF on the model: 9.3 ps at ``m_axi_rdata[182]``, 10.5 ps at
+  ``pair_data[3]``, 30.3 ps at ``ring_in_data[14]``; port setup at SS: 44.0,
+  48.3 and 1,333.1 ps; model against flat timing within 0.00 ps at both
+  corners; 888 of 888 reference pins equal.
 - The survey's one-buffer leftover on the final database still shows 165
   kept buffers at 5 ps or more. That figure counts only the buffer's own
   delay on the old wires, and the removal stage kept them on its drawn-net

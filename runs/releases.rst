@@ -325,7 +325,20 @@ pinned 8 threads), then ``scu_8533_rec`` (about 2 hours on 14 threads), signs
 the three levels off twice (about 1.2 hours), and runs the own checks and the
 views. That is about 7 hours, more than one session can hold, so the run is
 split in two makes in the same clone at the same commit: first the databases
-and GDS of the three levels (``make 8533-build/scu/final.gds`` and the like),
+and GDS of the three levels, with the same goals that ``signoff-8533`` makes
+first::
+
+   make grade-tree && make -C build/8533 build/scu/final.gds build/scu/final.v \
+     build/scu_vt/final.gds build/scu_vt/final.v build/scu_rec/final.gds build/scu_rec/final.v
+
 then ``make signoff-8533 RECORD=1 RELEASE=1``, which finds every database up
 to date by its inputs' content and goes on to the sign-off passes, the
-checks and the views.
+checks and the views. (A goal such as ``8533-build/scu/final.gds`` does not
+reach the grade's pattern rule, since make matches a pattern without a slash
+against the file name only.)
+
+The release commit is 19eeb15. Its route stage keeps R26's fault passes, so
+that the recovery chain is the one R26 ran to sign-off; the wider passes of
+8c68e46 were tested only in part (``r26-hold-recovery-dev.rst``). The first
+make started at 23:11:44 UTC on 2026-12-26 in a fresh clone; its record will
+be ``r27-release-1.3.rst``.
