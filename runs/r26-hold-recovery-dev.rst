@@ -421,7 +421,7 @@ What failed or went unchecked
   its repair.
 - ``signoff`` ran without ``--record`` and ``--release``.
 - The hand-off views of this chain's database were built after it, in the
-  next session (2026-12-27, 00:05 to 00:15 UTC, 3 threads, 603 s, beside the
+  next session (2026-12-26, 23:14 to 23:24 UTC, 3 threads, 603 s, beside the
   release run's first make): ``make -C build/8533 HANDOFF_SOURCE=build/scu_rec
   handoff handoff-check`` with the grade's limits and R19's release 1.0 pins.
   ``tests/handoff`` gave 58 passed and 0 failed, and its self-test passed.
