@@ -124,8 +124,9 @@ stage's first fault passes of 5e721f7), signed off without `--record` or
 ## Open
 
 Nothing in sign-off is pending (`signoff/pending` is gone). Release 1.3 is
-not signed off: its release run, its views and the test of the route stage's
-wider fault passes are still to come. Limits of the evidence, detailed in
+not signed off: its release run at 19eeb15 is under way. The recovery's
+route stage keeps R26's fault passes, which leave its faults to the hold
+stage's route; a wider form was tested only in part (R26). Limits of the evidence, detailed in
 `runs/releases.rst`:
 
 - SRAM macros have typical-only views and no layout: arcs through them, the
@@ -147,8 +148,10 @@ wider fault passes are still to come. Limits of the evidence, detailed in
   the default 8 threads and 8 sign-off jobs, alone on the machine; at
   c57a708 it passed in 1,116 s with `SCU_THREADS=6 SIGNOFF_JOBS=6`, beside
   R25's placement and clock tree, at d1859df (release 1.2's records) in
-  831 s at the defaults, alone on the machine, and at 327ab4b in 1,000 s
-  with `SCU_THREADS=4 SIGNOFF_JOBS=4`, beside a 10-thread route test.
+  831 s at the defaults, alone on the machine, at 327ab4b in 1,000 s
+  with `SCU_THREADS=4 SIGNOFF_JOBS=4`, beside a 10-thread route test, and at
+  19eeb15 (release 1.3's commit) in 1,155 s with the same settings, beside
+  the release run's first make.
 
 ## Layout of the repository
 
