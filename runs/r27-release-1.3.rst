@@ -1,0 +1,102 @@
+R27: release 1.3, the 8533 grade with its hold buffer recovery
+==============================================================
+
+R27 builds and signs off the 8533 grade's three levels ``scu_8533``,
+``scu_8533_vt`` and ``scu_8533_rec`` from a fresh clone of 19eeb15 in
+``/var/cache/scu-release-1.3``, in the two makes that ``releases.rst``
+declared before the start, because the whole takes about seven hours and a
+session holds eight at most:
+
+1. ``make grade-tree && make -C build/8533 build/scu/final.gds
+   build/scu/final.v build/scu_vt/final.gds build/scu_vt/final.v
+   build/scu_rec/final.gds build/scu_rec/final.v``, the goals that
+   ``signoff-8533`` makes first, started at 23:11:44 UTC on 2026-12-26. The
+   command line appended make's exit status to the log.
+2. ``make signoff-8533 RECORD=1 RELEASE=1`` in the same clone, started by a
+   script that waited for the first make's ``exit 0``.
+
+Neither make was restarted. The base levels ran on the flow's pinned 8
+threads and the recovery chain on its pinned 14. CI (``.ci/run`` at 19eeb15,
+4 threads, 4 sign-off jobs, empty HOME) ran beside the first make's first
+hour and passed in 1,155 s; the hand-off views of R26's database were built
+beside it on 3 threads (``r26-hold-recovery-dev.rst``).
+
+First make
+----------
+
+The first make ended at 04:33:15 UTC on 2026-12-27, 19,291 s (5 h 22 min)
+after its start, and its log's last lines are ``exit 0`` and the time. Stage
+times are from the make's ``times.txt`` files; the GDS writes, which print
+no time, from the files' dates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time (s)
+   * - synthesis, floorplan, power grid
+     - 42, 18, 16
+   * - global placement, placement
+     - 196, 960
+   * - scan, clock tree, global route
+     - 82, 628, 563
+   * - detailed route (8 threads)
+     - 7,593
+   * - closure ECO, finish, GDS of ``scu_8533``
+     - 352, 161, about 150
+   * - Vt recovery ECO (3 threads), GDS of ``scu_8533_vt``
+     - 1,117, about 225
+   * - hold buffer removal (14 threads)
+     - 1,044
+   * - route of the joined nets, with three fault passes
+     - 4,210
+   * - repair, hold, close, finish
+     - 353, 1,370, 333, 173
+   * - GDS of ``scu_8533_rec``
+     - about 160
+
+The recovery chain is R26's to the byte: ``1_remove.odb``, the removal
+report, ``3_route.odb``, ``9_hold.odb``, ``9_close.odb``, ``final.odb``,
+``final.v``, ``final.def`` and the cell change report equal R26's by
+``md5sum``, and ``final.gds`` differs from R26's in 267 structure time stamps
+and no other record. As in R26, the route of 7,455 nets ended with 53 faults,
+its three passes over the faults' 39 nets each left them, and the hold
+stage's route of 727 nets cleared them. The route stage took 4,210 s against
+R26's 3,474 s, and the hold stage 1,370 s against 1,070 s, for the same
+result.
+
+Release 1.1 builds as released
+------------------------------
+
+Every database, netlist and DEF that the first make wrote for ``scu_8533``
+and ``scu_8533_vt`` is byte for byte R19's (release 1.1, 3e01e50):
+``1_synth.v``, the floorplan, placement, scan, tree, global route and route
+databases, ``final.odb``, ``final.v`` and ``final.def`` of both levels, by
+``md5sum`` against R19's build folder. The two GDS files differ from R19's
+only in the time stamps of their library and structure records: read record
+by record, 10,401,109 and 10,414,739 records, of which 247 and 267 time
+stamps differ and no other record. ``scu_8533_vt``'s ``final.spef`` differs
+in its ``*DATE`` line alone.
+
+Releases 1.0 and 1.2
+--------------------
+
+These were read from the repository, not built. From 51fe5d3 (release 1.2)
+to 19eeb15, the only changed file that a build stage of release 1.0 or 1.2
+reads is ``eco/patch_repair.tcl``: it takes its setup target from
+``ECO_SETUP_MARGIN_PS`` where that is set, and ``eco/eco1.mk`` does not set
+it, so Functional ECO 1's repair stage runs the same commands; its input hash
+has changed, so ``make signoff`` runs that ECO again from its repair stage.
+The top ``Makefile`` includes ``eco/rec.mk``, whose variables are all named
+``REC_*``, and runs the parasitics merge's tests in ``make ci``;
+``flow/backend.mk`` lost a variable that only the grade's old target read;
+``tests/measure/measure.tcl`` gained a leakage line and keeps its verdicts.
+No build stage of release 1.0's two levels reads a changed file.
+
+Second make
+-----------
+
+``make signoff-8533 RECORD=1 RELEASE=1`` started at 04:33:19 UTC, found the
+three levels' databases, netlists and GDS up to date and went on to the
+``--record`` pass of ``scu_8533``. It was running when this part of the
+record was written.
