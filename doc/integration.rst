@@ -60,7 +60,8 @@ Release 1.3 removes the hold buffers that the 8533 grade does not need from
 release 1.1's database (level ``scu_8533_rec``, *SCU specification*, Hold
 buffer recovery). The 1 GHz grade stays at release 1.2. The grade keeps its
 pins, outline, macros, power grid, M7 channels and clock tree, and its views
-are built by ``make 8533-handoff`` from ``build/8533/build/scu_rec``.
+are built by ``make 8533-handoff`` from ``build/8533/build/scu_rec`` (commit
+19eeb15, run R27).
 
 .. list-table::
    :header-rows: 1
@@ -106,9 +107,11 @@ names the 8533 grade.
      - ``make handoff``
    * - 8533 (LPDDR5X-8533)
      - 937.5 ps
-     - 1.1, commit 3e01e50, run R19
+     - 1.3, commit 19eeb15, run R27: the hold buffer recovery ECO's database
+       (``scu_8533_rec``); 1.1, commit 3e01e50, run R19, before it
      - ``build/8533/build/handoff/``
-     - ``make 8533-handoff``
+     - ``make 8533-handoff`` (from ``build/8533/build/scu_rec`` since
+       release 1.3)
 
 Both grades name their views alike (``scu.lef``, ``scu_func.sdc`` and so
 on), so keep them apart by folder. The hand-off check of the 8533 grade
@@ -122,7 +125,7 @@ takes either grade.
 
    * - view or figure
      - 1 GHz grade (R14)
-     - 8533 grade (R19)
+     - 8533 grade (R19; the recovery ECO's figures from R27)
    * - ``clk`` period in ``scu_func.sdc``
      - 1,000 ps
      - 937.5 ps; scan port budgets 468.75 ps and the ``set_max_delay`` values 937.5 ps follow from it. Every other line is the same.
@@ -137,28 +140,28 @@ takes either grade.
      - equal to release 1.0 (888 of 888 pins compared by ``tests/handoff``)
    * - setup, func, SS (signoff)
      - +3.6 ps closed, +3.9 ps after the Vt ECO
-     - +9.5 ps closed, +5.2 ps after the Vt ECO
+     - +9.5 ps closed, +5.2 ps after the Vt ECO, +5.2 ps after the recovery ECO
    * - hold, FF (signoff)
      - +1.2 ps, +2.0 ps
-     - +15.1 ps, +15.0 ps
+     - +15.1 ps, +15.0 ps, +5.1 ps after the recovery ECO
    * - power on the workload, TT (signoff)
      - 82.68 mW, 82.57 mW
-     - 88.38 mW, 88.24 mW
+     - 88.38 mW, 88.24 mW, 87.75 mW after the recovery ECO
    * - macro powers for IR drop
      - 3.0, 3.0 and 2.0 mW
      - 3.2, 3.2 and 2.14 mW (scaled by the clock)
    * - static IR drop, VDD and VSS (signoff)
      - 1.75%, 1.86%
-     - 1.86%, 1.98%
+     - 1.86%, 1.98% (1.98% worst rail after the recovery ECO)
    * - Vt mix after the Vt ECO, SLVT / LVT / RVT (``tests/measure``)
      - 2.3% / 5.7% / 92.0%
-     - 2.2% / 6.6% / 91.2%
+     - 2.2% / 6.6% / 91.2%; 2.5% / 7.4% / 90.1% after the recovery ECO
    * - logic leakage at SS, hot idle, before and after the Vt ECO
      - 522.5 and 359.1 uW
-     - 685.2 and 420.9 uW
+     - 685.2 and 420.9 uW; 413.1 uW after the recovery ECO (``tests/measure``, func mode)
    * - cells placed and routed, cell area
      - 62,358, 9,846 um2
-     - 69,687, 10,420 um2
+     - 69,687, 10,420 um2; 61,636, 9,833 um2 after the recovery ECO
 
 Outline and pins
 ----------------

@@ -29,6 +29,21 @@ scu_8533,setup_slack_ns,0.009547
 scu_8533,synth_cells,51757
 scu_8533,timed_endpoints,48836
 scu_8533,wire_length_um,477731
+scu_8533_rec,bench_cycles,3210
+scu_8533_rec,bench_hit_pairs_per_kcycle,1000
+scu_8533_rec,cell_area_um2,9832.72
+scu_8533_rec,core_area_um2,23936.6
+scu_8533_rec,die_area_um2,24623.4
+scu_8533_rec,excepted_endpoints,786
+scu_8533_rec,exceptions,18
+scu_8533_rec,hold_slack_ns,0.005113
+scu_8533_rec,max_delays_ns,10.9375
+scu_8533_rec,period_ns,0.9375
+scu_8533_rec,power_mw,87.7504
+scu_8533_rec,setup_slack_ns,0.005225
+scu_8533_rec,synth_cells,51757
+scu_8533_rec,timed_endpoints,48836
+scu_8533_rec,wire_length_um,459649
 scu_8533_vt,bench_cycles,3210
 scu_8533_vt,bench_hit_pairs_per_kcycle,1000
 scu_8533_vt,cell_area_um2,10419.6
