@@ -256,6 +256,15 @@ and what it leaves, with one section for each release.
      - 0
      - 0 router markers, 0 DRC markers (signoff)
      - 9,833 um2, 61,636 cells
+   * - `R27 <r27-release-1.3.rst>`_
+     - 19eeb15 (release 1.3), clean clone, two makes, 8 threads for the grade's levels, 14 for the recovery and sign-off
+     - ``scu_8533``, ``scu_8533_vt`` and ``scu_8533_rec`` to GDS, each signed off with --record and then --release, own checks and hand-off views
+     - +9.5, +5.2 and +5.2 (signoff)
+     - 0
+     - +15.1, +15.0 and +5.1 (signoff)
+     - 0
+     - 0 router markers, 0 DRC markers on all three
+     - 9,833 um2, 61,636 cells (``scu_8533_rec``)
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group
@@ -272,7 +281,7 @@ magenta. R24's 14-thread chain (3c9de0c) drew the same file from the same
 ``final.def``. ``scu_8533_vt.png`` is the 8533 grade's routed block of R19 after its Vt
 recovery ECO, and ``scu_8533_rec_r26.png`` the same block after R26's hold
 buffer recovery (``make 8533-rec-picture``, the repairs' 8 buffers in
-magenta). ``scu_final.png`` is the routed block of R12 (the same as R11's and R14's),
+magenta); R27's ``final.def`` equals R26's, so it draws release 1.3 too. ``scu_final.png`` is the routed block of R12 (the same as R11's and R14's),
 ``scu_vt.png`` the same block after the Vt recovery ECO of R14, and
 ``scu_place.png`` the placed
 block of R5 (blue RVT, orange LVT, red SLVT, grey macros, green hatching the

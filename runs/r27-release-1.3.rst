@@ -96,6 +96,136 @@ No build stage of release 1.0's two levels reads a changed file.
 Second make
 -----------
 
+``make signoff-8533 RECORD=1 RELEASE=1`` started at 04:33:19 UTC in the same
+clone, found the three levels' databases, netlists and GDS up to date by
+their inputs' content, and built release 1.0's pins through global placement
+beside the sign-off passes. When this part of the record was written it had
+finished its six sign-off passes and was running the own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time (s)
+   * - sign-off, ``--record``: ``scu_8533``, ``scu_8533_vt``, ``scu_8533_rec`` (14 jobs, one at a time)
+     - 737, 713, 658
+   * - sign-off, ``--release``: the same
+     - 684, 778, 717 (all six passes: 4,287)
+   * - own checks of the three levels, hand-off views and their check
+     - running
+   * - both makes, start of the first to the end of the second
+     - running
+
+Verdicts
+--------
+
+Printed by the second make, in this order (the last line of each sign-off
+log):
+
+.. code-block:: text
+
+   SIGNOFF PASS scu_8533: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scu_8533_vt: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scu_8533_rec: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scu_8533: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scu_8533_vt: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scu_8533_rec: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The first three are the ``--record`` pass, which wrote the 15 recorded
+figures of ``scu_8533_rec`` to ``runs/signoff.csv`` and left the rows of
+``scu_8533`` and ``scu_8533_vt`` as R19 wrote them. The last three are the
+``--release`` pass, in which ``record`` compares each level's figures with
+those rows. ``lock`` is not applicable in a clone that stands alone.
+``frozen`` passed on ``scu_8533_rec``: ports, pins, pin order, outline, the
+placement of every kept cell and the clock tree as released, the removed
+buffers and the repairs' cells under ``except``, and V7, M8, V8 and M9
+unchanged. These are the grade's first release verdicts printed by its own
+make; R19's came from sign-off passes after it.
+
+Figures
+-------
+
+From the ``--release`` pass of ``scu_8533_rec`` (``signoff``) or the named
+script. Every figure of the report equals R26's development report, the RTL
+simulation's run time aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``scu_8533_vt`` (R19, release 1.1)
+     - ``scu_8533_rec`` (R27)
+   * - setup, func, SS
+     - +5.2 ps
+     - +5.2 ps
+   * - hold, FF, func and shift
+     - +15.0 ps
+     - +5.1 ps
+   * - setup, shift, SS
+     - +6.29 ns
+     - +6.33 ns
+   * - worst slew (SS)
+     - 310.1 ps
+     - 313.6 ps, ``u_sched.g_entry[18].set[0]`` ``SE``
+   * - cells placed, cell area
+     - 69,687, 10,420 um2
+     - 61,636, 9,833 um2 (1 GHz ``scu_vt``: 62,358, 9,846 um2)
+   * - cells added, removed, resized, moved
+     - none added or moved
+     - 8, 8,059, 1, 0
+   * - nets routed again
+     -
+     - 16,297
+   * - power on the workload, TT
+     - 88.24 mW
+     - 87.75 mW
+   * - clock skew at SS, clock slew at typical, port registers from mean arrival
+     - 68 ps, 36.8 ps, 29.9 ps
+     - 66.7 ps, 36.4 ps, 29.0 ps
+   * - static IR drop, worst rail
+     - 1.98%
+     - 1.98%
+   * - routing, DRC, LVS
+     - clean
+     - clean
+   * - logic leakage at SS, func mode (``tests/measure``)
+     - 420.9 uW
+     - running
+   * - SLVT, LVT, RVT (``tests/measure``)
+     - 2.2%, 6.6%, 91.2%
+     - running
+   * - placed utilization (``tests/measure``)
+     - 56.3%
+     - running
+
+``tests/measure`` reads the placed utilization of ``scu_8533_rec`` from the
+grade's own placed database, ``build/8533/build/scu/5_place.odb``
+(``make rec-measure`` depends on it), since the recovery moves no cell and
+has no placement stage of its own.
+
+Own checks and views
+--------------------
+
+The own checks and the views were running when this part of the record was written.
+
+Releases 1.0 and 1.2
+--------------------
+
+These were read from the repository, not built. From 51fe5d3 (release 1.2)
+to 19eeb15, the only changed file that a build stage of release 1.0 or 1.2
+reads is ``eco/patch_repair.tcl``: it takes its setup target from
+``ECO_SETUP_MARGIN_PS`` where that is set, and ``eco/eco1.mk`` does not set
+it, so Functional ECO 1's repair stage runs the same commands; its input hash
+has changed, so ``make signoff`` runs that ECO again from its repair stage.
+The top ``Makefile`` includes ``eco/rec.mk``, whose variables are all named
+``REC_*``, and runs the parasitics merge's tests in ``make ci``;
+``flow/backend.mk`` lost a variable that only the grade's old target read;
+``tests/measure/measure.tcl`` gained a leakage line and keeps its verdicts.
+No build stage of release 1.0's two levels reads a changed file.
+
+Second make
+-----------
+
 ``make signoff-8533 RECORD=1 RELEASE=1`` started at 04:33:19 UTC, found the
 three levels' databases, netlists and GDS up to date and went on to the
 ``--record`` pass of ``scu_8533``. It was running when this part of the

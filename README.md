@@ -18,7 +18,9 @@ Levels, all with the same limits: `scu`, the closed block; `scu_vt`, after
 the Vt recovery ECO (release 1.0's hand-off); `scu_eco1`, after Functional
 ECO 1 (release 1.2's hand-off, `build/scu_eco1/final.odb`,
 `doc/integration.rst`). The 8533 grade (`clk` at 937.5 ps, `doc/spec.rst`)
-has `scu_8533` and `scu_8533_vt`.
+has `scu_8533`, `scu_8533_vt` (release 1.1's hand-off) and `scu_8533_rec`,
+after the hold buffer recovery ECO (release 1.3's hand-off,
+`build/8533/build/scu_rec/final.odb`).
 
 ## Releases
 
@@ -27,7 +29,7 @@ has `scu_8533` and `scu_8533_vt`.
 | 1.0 | 401db95 | R14 | `scu`, `scu_vt` |
 | 1.1 | 3e01e50 | R19 | 1.0 unchanged, and the speed grade 8533 |
 | 1.2 | 51fe5d3 | R25 | Functional ECO 1: four read-only layer counters, `ID` 0x5C0A_0002 |
-| 1.3 | | | hold buffer recovery on the 8533 grade, `scu_8533_rec`: in development (R26) |
+| 1.3 | 19eeb15 | R27 | hold buffer recovery on the 8533 grade, `scu_8533_rec`; 1 GHz unchanged |
 
 How each release was made and what it leaves: `runs/releases.rst`. Run
 records: `runs/README.rst`. `runs/signoff.csv` holds the recorded figures.
@@ -72,7 +74,9 @@ verdicts. `scu_eco1`: R25 (`make signoff RECORD=1 RELEASE=1`, clean clone of
 ### Targets of the speed grade 8533 (release 1.1)
 
 Both columns: R19 (`make signoff-8533 RECORD=1 RELEASE=1`, clean clone of
-3e01e50; sign-off passes after its make, `runs/releases.rst`).
+3e01e50; sign-off passes after its make, `runs/releases.rst`). R27 built
+both again to the byte (GDS but for time stamps) and printed their
+`--release` verdicts from its make: `scu_8533` PASS, 28 passed; `scu_8533_vt` PASS, 29 passed.
 
 | target | limit at 937.5 ps | `scu_8533` | `scu_8533_vt` |
 |---|---|---|---|
@@ -97,37 +101,35 @@ Both columns: R19 (`make signoff-8533 RECORD=1 RELEASE=1`, clean clone of
 
 ### Targets of release 1.3
 
-Release 1.3, hold buffer recovery on the 8533 grade (level `scu_8533_rec`),
-is in development and not signed off. Its release run is still to come
-(`runs/releases.rst`). The column below is the development run R26 on
-release 1.1's database in the working checkout (scripts of 0866b8b, the route
-stage's first fault passes of 5e721f7), signed off without `--record` or
-`--release`.
+`scu_8533_rec`: R27 (release 1.3, clean clone of 19eeb15, in the two makes
+that `runs/releases.rst` declares; the second is `make signoff-8533
+RECORD=1 RELEASE=1`). Its chain equals the development run R26 to the
+byte. Figures are the `--release` pass's unless a script is named.
 
-| target | limit at 937.5 ps | `scu_8533_rec`, R26 (development) |
+| target | limit at 937.5 ps | `scu_8533_rec` (R27) |
 |---|---|---|
-| verdict | SIGNOFF PASS | not signed off: 28 passed, `record` has no row yet; `frozen` failed on an `except` entry, then passed alone after the entry was dropped |
-| hold buffers (`eco/hold_survey.py`) | | 10,475 before, 8,059 removed, 2,416 kept, each with its reason |
-| cells placed and routed, cell area | | 61,636, 9,833 um2 (R19: 69,687, 10,420 um2; 1 GHz: 62,358, 9,846 um2); 8 added, none moved |
+| verdict, `--release` | SIGNOFF PASS | PASS, 29 passed; `--record`: PASS, 28 |
+| hold buffers (`eco/hold_survey.py`) | every one that hold at FF (5 ps) and setup at SS allow goes | 10,475 before, 8,059 removed, 2,416 kept, each with its reason |
+| cells placed and routed, cell area | | 61,636, 9,833 um2 (R19: 69,687, 10,420 um2; 1 GHz: 62,358, 9,846 um2); 8 added, 8,059 removed, 1 resized, none moved |
 | clk setup, func, SS | met | +5.2 ps |
 | clk hold, FF, func and shift | met | +5.1 ps |
 | setup, shift, SS | met | +6.33 ns |
+| worst slew | 320 ps | 313.6 ps |
+| port registers from mean arrival | 46.9 ps | within 29.0 ps |
+| clock skew at SS, clock slew at typical | at most 60 ps slew | 66.7 ps, 36.4 ps |
 | nets routed again | | 16,297 |
 | power on the workload, TT | | 87.75 mW |
 | logic leakage at SS, func mode (`tests/measure`) | | 413.1 uW (R19's `scu_8533_vt`: 420.9 uW; 1 GHz `scu_vt`: 359.1 uW) |
 | static IR drop, worst rail | 3% | 1.98% |
 | routing, DRC, LVS | clean | clean |
 | SLVT, RVT share (`tests/measure`) | at most 32%, at least 30% | 2.5%, 90.1% |
-| scan shift, lockstep, four-state, hit latency | pass | 17 of 17 chains, pass, pass, 11 cycles |
-| hand-off views (`tests/handoff`) | built, read back | not built yet |
+| scan shift, lockstep, four-state, hit latency | pass | running in R27 |
+| hand-off views (`tests/handoff`) | built, read back | running in R27 |
 
 ## Open
 
-Nothing in sign-off is pending (`signoff/pending` is gone). Release 1.3 is
-not signed off: its release run at 19eeb15 is under way. The recovery's
-route stage keeps R26's fault passes, which leave its faults to the hold
-stage's route; a wider form was tested only in part (R26). Limits of the evidence, detailed in
-`runs/releases.rst`:
+Nothing in sign-off is pending (`signoff/pending` is gone). Limits of the
+evidence, detailed in `runs/releases.rst`:
 
 - SRAM macros have typical-only views and no layout: arcs through them, the
   hold slack of `scu` and `scu_vt` and the macro power are estimates.
@@ -141,8 +143,14 @@ stage's route; a wider form was tested only in part (R26). Limits of the evidenc
   and both levels passed.
 - `scu_eco1`: thin margins; higher clock skew, clock slew and leakage; the
   repair stage sizes on wire-load models.
-- 8533 grade: Functional ECO 1 on it is a later job; verdicts from sign-off passes after
-  R19's make; worst slew at a scheduler entry's clock gate enable.
+- 8533 grade: Functional ECO 1 on it is a later job; worst slew at a
+  scheduler entry's clock gate enable (313.6 ps in `scu_8533_rec`). Release
+  1.1's verdicts came from sign-off passes after R19's make; R27's make
+  printed `--release` verdicts for all three levels.
+- `scu_8533_rec`: hold at FF is 5.1 ps, the ECO's own margin, where release
+  1.1 had 15.0 ps. The route stage's three fault passes leave its 53 faults,
+  which the hold stage's route clears; a wider pass was tested only in part
+  (R26). 2,416 hold buffers stay, each with its reason.
 - CI with the ECO's bench and early sign-off: `.ci/run` on a clean clone
   with an empty HOME passed in 854 s at 0549660 and 1,084 s at f50deb1, at
   the default 8 threads and 8 sign-off jobs, alone on the machine; at
