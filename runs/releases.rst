@@ -315,8 +315,9 @@ Release 1.3
 -----------
 
 Release 1.3, hold buffer recovery on the 8533 grade (level
-``scu_8533_rec``), is in development. R26 (``r26-hold-recovery-dev.rst``)
-built the level on release 1.1's database in the working checkout.
+``scu_8533_rec``), is commit 19eeb15, run `R27 <r27-release-1.3.rst>`_.
+R26 (``r26-hold-recovery-dev.rst``) developed the level on release 1.1's
+database in the working checkout, and R27's chain equals it to the byte.
 
 The release run is ``make signoff-8533 RECORD=1 RELEASE=1`` in a clean clone
 at one commit. It builds release 1.0's pins, ``scu_8533`` and ``scu_8533_vt``
@@ -340,5 +341,8 @@ against the file name only.)
 The release commit is 19eeb15. Its route stage keeps R26's fault passes, so
 that the recovery chain is the one R26 ran to sign-off; the wider passes of
 8c68e46 were tested only in part (``r26-hold-recovery-dev.rst``). The first
-make started at 23:11:44 UTC on 2026-12-26 in a fresh clone; its record will
-be ``r27-release-1.3.rst``.
+make started at 23:11:44 UTC on 2026-12-26 in a fresh clone and ended with
+exit 0 after 5 h 22 min; the second started at 04:33:19 UTC. Both levels of
+release 1.1 were rebuilt to the byte (GDS but for time stamps), and the
+second make printed ``SIGNOFF PASS`` with ``--release`` for ``scu_8533``,
+``scu_8533_vt`` and ``scu_8533_rec``. Figures, times and checks: R27.
