@@ -99,8 +99,8 @@ Second make
 ``make signoff-8533 RECORD=1 RELEASE=1`` started at 04:33:19 UTC in the same
 clone, found the three levels' databases, netlists and GDS up to date by
 their inputs' content, and built release 1.0's pins through global placement
-beside the sign-off passes. When this part of the record was written it had
-finished its six sign-off passes and was running the own checks.
+beside the sign-off passes. When this part of the record was written it was building the hand-off
+views, after its sign-off passes and own checks.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ finished its six sign-off passes and was running the own checks.
    * - sign-off, ``--release``: the same
      - 684, 778, 717 (all six passes: 4,287)
    * - own checks of the three levels, hand-off views and their check
-     - running
+     - about 2,500 so far (running)
    * - both makes, start of the first to the end of the second
      - running
 
@@ -190,13 +190,13 @@ simulation's run time aside.
      - clean
    * - logic leakage at SS, func mode (``tests/measure``)
      - 420.9 uW
-     - running
+     - 413.1 uW
    * - SLVT, LVT, RVT (``tests/measure``)
      - 2.2%, 6.6%, 91.2%
-     - running
+     - 2.5%, 7.4%, 90.1%
    * - placed utilization (``tests/measure``)
      - 56.3%
-     - running
+     - 56.3%
 
 ``tests/measure`` reads the placed utilization of ``scu_8533_rec`` from the
 grade's own placed database, ``build/8533/build/scu/5_place.odb``
@@ -206,7 +206,23 @@ has no placement stage of its own.
 Own checks and views
 --------------------
 
-The own checks and the views were running when this part of the record was written.
+Printed by the second make after the sign-off passes:
+
+- ``scu_8533`` (``backend-checks``): four-state, scan shift through all 17
+  chains, lockstep, ``tests/measure`` 10 passed (utilization 56.3%, SLVT
+  6.3%, logic leakage at SS 685.2 uW), as in R19.
+- ``scu_8533_vt`` (``vt-checks``): the same checks pass, SLVT 2.2%, logic
+  leakage at SS 420.9 uW.
+- ``scu_8533_rec`` (``rec-checks``): four-state pass; hit latency 11 cycles
+  on all 24 warm hits (limit 12); scan shift through all 17 chains (16 of
+  718 or 719 flops, one of 100), 0 wrong bits; lockstep of the RTL against
+  the recovery netlist, four seeds, pass; ``tests/measure`` 10 passed, SLVT
+  2.5%, RVT 90.1% (LVT 7.4%), port registers within 24.3 ps of the mean at
+  SS, logic leakage at SS in func mode 413.1 uW over 61,636 logic cells;
+  then the hold buffer survey of both databases, which counted 10,475
+  before, 8,059 removed and 2,416 in the final database.
+
+The hand-off views were being built from ``build/scu_rec`` when this part of the record was written.
 
 Releases 1.0 and 1.2
 --------------------

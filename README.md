@@ -123,7 +123,7 @@ byte. Figures are the `--release` pass's unless a script is named.
 | static IR drop, worst rail | 3% | 1.98% |
 | routing, DRC, LVS | clean | clean |
 | SLVT, RVT share (`tests/measure`) | at most 32%, at least 30% | 2.5%, 90.1% |
-| scan shift, lockstep, four-state, hit latency | pass | running in R27 |
+| scan shift, lockstep, four-state, hit latency | pass | 17 of 17 chains, pass (four seeds), pass, 11 cycles |
 | hand-off views (`tests/handoff`) | built, read back | running in R27 |
 
 ## Open
