@@ -99,8 +99,8 @@ Second make
 ``make signoff-8533 RECORD=1 RELEASE=1`` started at 04:33:19 UTC in the same
 clone, found the three levels' databases, netlists and GDS up to date by
 their inputs' content, and built release 1.0's pins through global placement
-beside the sign-off passes. When this part of the record was written it was building the hand-off
-views, after its sign-off passes and own checks.
+beside the sign-off passes. It ended at 06:46:31 UTC with ``exit 0``, the status that its command
+line appended to the log, 7,992 s after its start.
 
 .. list-table::
    :header-rows: 1
@@ -112,9 +112,9 @@ views, after its sign-off passes and own checks.
    * - sign-off, ``--release``: the same
      - 684, 778, 717 (all six passes: 4,287)
    * - own checks of the three levels, hand-off views and their check
-     - about 2,500 so far (running)
+     - about 3,700
    * - both makes, start of the first to the end of the second
-     - running
+     - 27,287 (7 h 35 min), of which 4 s between the makes
 
 Verdicts
 --------
@@ -222,7 +222,15 @@ Printed by the second make after the sign-off passes:
   then the hold buffer survey of both databases, which counted 10,475
   before, 8,059 removed and 2,416 in the final database.
 
-The hand-off views were being built from ``build/scu_rec`` when this part of the record was written.
+The views of ``scu_8533_rec`` (GDS, abstract LEF, netlists, SPEF and
+Liberty at SS and FF, the SDC of each mode) were built from
+``build/scu_rec`` into ``build/8533/build/handoff`` and checked against
+release 1.0's pins, which this make built through global placement:
+``tests/handoff`` gave 58 passed and 0 failed, 888 of 888 reference pins
+equal, port hold at FF 9.3 ps at ``m_axi_rdata[182]``, 10.5 ps at
+``pair_data[3]`` and 30.3 ps at ``ring_in_data[14]``, and the model within
+0.00 ps of flat timing at both corners. Its self-test passed (a moved and a
+missing pin each fail it).
 
 Releases 1.0 and 1.2
 --------------------
@@ -239,10 +247,13 @@ The top ``Makefile`` includes ``eco/rec.mk``, whose variables are all named
 ``tests/measure/measure.tcl`` gained a leakage line and keeps its verdicts.
 No build stage of release 1.0's two levels reads a changed file.
 
-Second make
------------
+What failed or went unchecked
+-----------------------------
 
-``make signoff-8533 RECORD=1 RELEASE=1`` started at 04:33:19 UTC, found the
-three levels' databases, netlists and GDS up to date and went on to the
-``--record`` pass of ``scu_8533``. It was running when this part of the
-record was written.
+- The recovery's route stage keeps R26's three fault passes, which leave the
+  route's 53 faults; the hold stage's route clears them. The wider pass of
+  8c68e46 was tested only in part (R26) and is not in the release.
+- The release ran as two makes, declared before the start, not as one.
+- The hold buffer survey's one-buffer estimate was not tried one by one on
+  routed parasitics for the kept buffers (R26).
+- Releases 1.0 and 1.2 were not built again; their inputs were read.

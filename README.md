@@ -124,7 +124,7 @@ byte. Figures are the `--release` pass's unless a script is named.
 | routing, DRC, LVS | clean | clean |
 | SLVT, RVT share (`tests/measure`) | at most 32%, at least 30% | 2.5%, 90.1% |
 | scan shift, lockstep, four-state, hit latency | pass | 17 of 17 chains, pass (four seeds), pass, 11 cycles |
-| hand-off views (`tests/handoff`) | built, read back | running in R27 |
+| hand-off views (`tests/handoff`) | built, read back | 58 of 58, 888 of 888 pins equal to release 1.0's; port hold at FF 9.3 ps |
 
 ## Open
 
