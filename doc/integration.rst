@@ -573,7 +573,7 @@ Resets
 Each clock domain has a separate active-low reset. It is asserted
 asynchronously and released through a two-flop synchronizer
 (``scu_reset_sync``) inside the block, which lets you release it at any
-time. Both clocks must run during either reset, and each reset must be held
+time. Both clocks must run at all times, and each reset must be held
 low for at least 16 ns, alone or together with the other. *SCU interface*, section
 Resets, gives the outcome at the ports edge by edge.
 

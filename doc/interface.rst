@@ -133,7 +133,8 @@ Pair word
 The words of one kernel offset arrive in a row, and offsets arrive in order
 0, 1, 2 and so on. An offset with no pairs is sent as one word with
 ``no_work`` and ``last`` set. A word with ``no_work`` set and ``last`` clear
-is taken and has no effect.
+is taken and has no effect. A word that has not been taken may change or be
+withdrawn.
 
 For every pair of offset ``k`` the SCU adds, for each output channel ``o``
 from 0 to 7::
@@ -189,6 +190,7 @@ AXI4 master
 Every transfer is one aligned 32-byte beat, except the weights of one
 offset, which are one INCR burst of two beats. At most eight feature line
 reads, one weight read and one output row read are outstanding at a time.
+At most 255 write-backs are outstanding at a time.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +327,8 @@ A ring word is 48 bits.
    * - 0xC
      - ``REJECTED``
      - response
-     - unknown address, or a write to a configuration register while ``BUSY``
+     - unknown address, or a write to a base address or ``OFFSET_COUNT`` while
+       ``BUSY``
 
 Every word leaves the node one ``ring_clk`` cycle after it arrived. A request
 with ``hop`` other than zero is forwarded with ``hop`` decremented. A
@@ -333,7 +336,8 @@ request with ``hop`` zero is for this unit and is taken off the ring, so that
 its slot leaves empty. Responses and words with any other ``op`` are
 forwarded unchanged, whatever their ``hop``. A response carries ``hop`` zero,
 the request's ``addr``, and the read data or zero. In an empty slot
-``ring_out_data`` is zero.
+``ring_out_data`` is zero. ``ring_in_data`` is ignored while ``ring_in_valid``
+is low.
 
 A ``READ`` or ``WRITE`` taken off the ring is handed to ``clk``, executed, and
 its response is sent in the first empty slot after it returns, that is, in
@@ -341,15 +345,18 @@ the first cycle in which no word is forwarded. A request that arrives while
 the node still holds one is answered in its own slot with ``BUSY``. While
 ``rst_n`` is low, a request for this unit is answered in its own slot with
 ``CORE_RESET``, and a request that the node held when ``rst_n`` fell is
-answered with ``CORE_RESET`` in the first empty slot. The ring master keeps
+answered with ``CORE_RESET`` in the first empty slot. A request whose
+response the node has already taken from ``clk`` is answered with that
+response. The ring master keeps
 one request on the ring at a time and waits for its response, which
 arrives within 16 ``ring_clk`` cycles when the ring is otherwise idle. A
 request that arrives after a response has been sent, but before the
 handshake with ``clk`` has returned to idle, is held and served; it is not
-answered ``BUSY``. ``BUSY`` takes precedence over ``CORE_RESET``. In the first
-two ``ring_clk`` edges after ``rst_n`` falls the node may not yet see the
-core reset, so a request there is answered ``CORE_RESET`` either in its own
-slot or later.
+answered ``BUSY``. Its response leaves by the seventh ``ring_clk`` edge after
+the one that took it, on an otherwise idle ring. ``BUSY`` takes precedence
+over ``CORE_RESET``. In the first two ``ring_clk`` edges after ``rst_n``
+falls the node may not yet see the core reset, so a request there is answered
+``CORE_RESET`` either in its own slot or later.
 
 Registers
 ---------
@@ -358,7 +365,10 @@ Registers are 32 bits wide and live in the ``clk`` domain. Reset clears them.
 Unused bits read 0. An address that is not listed, including one that is
 not a multiple of 4, is answered ``REJECTED``. A write to ``ID``, to a layer
 counter, or to a read-only bit of ``STATUS``, is answered ``WRITE_OK`` and
-has no effect. The layer counters (0x30 to 0x3C) are new in release 1.2.
+has no effect. The layer counters (0x30 to 0x3C) are new in release 1.2. The
+8533 grade (releases 1.1 and 1.3) has release 1.1's registers: ``ID`` reads
+0x5C0A_0001, it has no layer counters, and a read or write of 0x30 to 0x3C is
+answered ``REJECTED``.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +380,7 @@ has no effect. The layer counters (0x30 to 0x3C) are new in release 1.2.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5C0A_0002 (release 1.0: 0x5C0A_0001)
+     - 0x5C0A_0002 (release 1.0 and the 8533 grade: 0x5C0A_0001)
    * - 0x04
      - ``CONTROL``
      - WO
@@ -428,9 +438,9 @@ A layer runs as follows. You write the base addresses and ``OFFSET_COUNT``,
 then ``CONTROL`` with ``START`` set, and ``INVALIDATE`` too when the feature
 memory or ``FEATURE_BASE`` has changed since the last layer, because the tags
 hold no base address. ``START`` sets ``BUSY``, clears
-``DONE``, starts the weight fetch of offsets 0 and 1 and raises
-``pair_ready``. When the last word of offset ``OFFSET_COUNT - 1`` has been
-taken and every pair of the layer has been accumulated (the pick reorders
+``DONE``, starts the fetch of the weights of offset 0, and of offset 1 when
+``OFFSET_COUNT`` is 2 or more, and raises ``pair_ready``. When the last word
+of offset ``OFFSET_COUNT - 1`` has been taken and every pair of the layer has been accumulated (the pick reorders
 pairs, so the last pair taken is not always the last one written), the SCU
 writes back every dirty output row, clears the output
 cache, waits for the last write response, clears ``BUSY`` and sets ``DONE``.
@@ -439,7 +449,9 @@ Then every result of the layer is in memory. With ``OFFSET_COUNT`` zero,
 
 ``INVALIDATE`` clears every valid bit of the feature cache and of the output
 cache. Written alone while ``BUSY`` is low it only invalidates. ``START``
-while ``BUSY`` is high is ignored, and so is ``INVALIDATE`` then.
+while ``BUSY`` is high is ignored, and so is ``INVALIDATE`` then. The write is
+still answered ``WRITE_OK``, so write ``START`` only after a read of
+``STATUS`` has returned ``DONE``.
 
 Layer counters
 --------------
@@ -543,6 +555,8 @@ Where requests meet
      - ``BUSY`` in the request's own slot
    * - a write to a base address or ``OFFSET_COUNT`` register while ``BUSY``
      - ``REJECTED``; the register keeps its value
+   * - ``START`` on the edge that sets ``DONE``
+     - ignored, because ``BUSY`` is still high
    * - a read of a layer counter on the edge on which it counts
      - the read returns the value before that count, which lands on the
        same edge
@@ -592,7 +606,9 @@ Resets
        requests for this unit with ``CORE_RESET``. Before ``START``, software
        restarts the kernel-map unit's list, rewrites the registers and
        restores the starting values of the output rows, because rows written
-       back before the reset hold partial sums.
+       back before the reset hold partial sums. A write-back that the router
+       has already forwarded may still reach memory, so restore the output
+       rows only after such writes have completed.
    * - ``ring_rst_n`` alone
      - 16 ns, with ``clk`` and ``ring_clk`` running
      - ``ring_out_valid`` falls at once. A request being handed to ``clk``

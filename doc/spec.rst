@@ -746,8 +746,9 @@ count assumes that ``m_axi_arready`` is high and that no refill competes for
 the AR register.
 
 At ``L = 40`` an offset of at least 53 pairs keeps the unit at one pair a
-cycle on hits. A shorter offset is correct but slower, at ``N / (L + 13)``
-pairs a cycle for ``N`` pairs. For example, 64 pairs at ``L = 100`` give 0.57.
+cycle on hits. A shorter offset is correct but slower, at no less than
+``N / (L + 13)`` pairs a cycle for ``N`` pairs. For example, 64 pairs at
+``L = 100`` give at least 0.566.
 At four columns an offset of ``N`` pairs lasts ``2N`` cycles and the drain one
 cycle more, so about 27 pairs suffice at ``L = 40``.
 
@@ -763,7 +764,8 @@ its layer.
 Layers
 ------
 
-``START`` fetches the weights of offsets 0 and 1. The first pair waits at
+``START`` fetches the weights of offset 0, and of offset 1 when
+``OFFSET_COUNT`` is 2 or more. The first pair waits at
 ingress until bank 0 is loaded. Offsets follow one another by their ``last``
 words, and offset ``k`` uses bank ``k mod 2``. Once the last word of the
 final offset has been taken and every pair of the layer has been accumulated,
@@ -791,7 +793,8 @@ What software must do
   response is lost, although a write that the core had already taken is
   done.
 * Read ``STATUS.AXI_ERROR`` after ``DONE``. A set bit means that some data of
-  the layer came from a failed transfer.
+  the layer came from a failed transfer. ``START`` leaves the bit as it is,
+  so clear it (write 1 to ``STATUS`` bit 2) before ``START``.
 
 Clocks and resets
 -----------------
@@ -971,7 +974,7 @@ takes more than one ``ring_clk`` period after the asynchronous core reset is
 released, while the synchronous core reset ends two ``clk`` edges after that
 release. The node therefore hands over no request before the core runs.
 
-Both clocks must run during either reset. Every reset, alone or with the
+Both clocks must run at all times. Every reset, alone or with the
 other, must be held low for at least 16 ns, which is four ``ring_clk``
 periods. The minimum comes from what each reset must clear:
 
