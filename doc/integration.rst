@@ -3,7 +3,7 @@ SCU integration notes
 
 The SCU is the sparse convolution unit of the perception SoC, hardened flat
 as one block (top module ``scu``) in ASAP7 at 1 GHz. It holds nine SRAM macros
-and about 62,000 placed cells, and the SoC places four copies of it behind
+and about 63,000 placed cells, and the SoC places four copies of it behind
 the 3D backbone. Its AXI4 master to the NoC router is on the north edge, the
 pair stream from the kernel-map unit and the ring input are on the west edge,
 and the ring output is on the east edge. The block routes its signals on M1
@@ -12,15 +12,16 @@ its supplies on M9.
 
 The ports, registers and resets are specified in *SCU interface*, and the
 floorplan, clocking and power grid are derived in *SCU specification*.
-The views are those of release 1.0 (commit 401db95), built by run R14 from
-the database after the Vt recovery ECO. Figures marked R11 come from run
-R11, the closed block before the ECO, and from its sign-off run. R14 rebuilt
-that closed database byte for byte, and its ECO changed only cell flavors
-(no cell added or moved, no wire changed, the clock tree kept), so these
-figures hold for the views; R14's sign-off of the ECO database gave the same
-drop, clock arrivals and port skew. A figure that
-rests on the typical-only views of the SRAM macros, or on the macro powers
-that the specification assumes, is marked as an estimate.
+The views are those of release 1.2 (commit 51fe5d3), built by run R25 from
+the database after Functional ECO 1. Figures marked R25 come from that run
+and its sign-off, and figures marked R28 from that database built again
+from the repository in run R28, which draws the same layout picture and
+signs off with the same recorded figures. The ECO kept release
+1.0's pins, outline, macros, power grid and M7 channels, so the pin places
+and channel figures marked R11, from release 1.0's closed block, hold for
+release 1.2. A figure that rests on the typical-only views of the SRAM
+macros, or on the macro powers that the specification assumes, is marked as
+an estimate.
 
 Release 1.2: layer counters
 ---------------------------
@@ -50,8 +51,9 @@ integration is the ECO's, ``build/scu_eco1/final.odb`` of release 1.2 (commit
    * - constraints (``scu_func.sdc``, ``scu_shift.sdc``)
      - no: the port budgets, clocks and exceptions are release 1.0's
    * - scan
-     - the 16 ``clk`` chains grow by 9 flops each, to 727 or 728; the ports
-       and the chain count stay, and the ATPG patterns must be written again
+     - the 16 ``clk`` chains grow by 9 flops each, to 727 or 728, which turns
+       the polarity of each (see Modes and scan); the ports and the chain
+       count stay, and the ATPG patterns must be written again
 
 Release 1.3: hold buffer recovery on the 8533 grade
 ---------------------------------------------------
@@ -86,11 +88,14 @@ are built by ``make 8533-handoff`` from ``build/8533/build/scu_rec`` (commit
 Speed grades
 ------------
 
-The block comes in two speed grades, which differ in the ``clk`` period
-alone: the same RTL, macros, modes, outline, pins, M7 channels and M8 and M9
-straps. Take the views of the grade that matches the SoC's memory bin. The
-rest of this document gives the figures of the 1 GHz grade unless a section
-names the 8533 grade.
+The block comes in two speed grades, with the same macros, modes, outline,
+pins, M7 channels and M8 and M9 straps. They differ in the ``clk`` period and
+in the RTL. The 1 GHz grade is release 1.2's RTL: ``ID`` reads 0x5C0A_0002
+and the four layer counters sit at 0x30 to 0x3C. The 8533 grade is release
+1.1's RTL: ``ID`` reads 0x5C0A_0001, there are no layer counters, and a read
+or write of 0x30 to 0x3C is answered ``REJECTED``. Take the views of the
+grade that matches the SoC's memory bin. The rest of this document gives the
+figures of the 1 GHz grade unless a section names the 8533 grade.
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +107,10 @@ names the 8533 grade.
      - built by
    * - 1 GHz (LPDDR5X-8000)
      - 1,000 ps
-     - 1.0, commit 401db95, run R14
+     - 1.2, commit 51fe5d3, run R25: the Functional ECO 1 database
+       (``scu_eco1``); 1.0, commit 401db95, run R14, before it
      - ``build/handoff/``
-     - ``make handoff``
+     - ``make handoff`` (from ``build/scu_eco1`` since release 1.2)
    * - 8533 (LPDDR5X-8533)
      - 937.5 ps
      - 1.3, commit 19eeb15, run R27: the hold buffer recovery ECO's database
@@ -124,8 +130,11 @@ takes either grade.
    :widths: 28 36 36
 
    * - view or figure
-     - 1 GHz grade (R14)
+     - 1 GHz grade (R14; Functional ECO 1's figures from R25)
      - 8533 grade (R19; the recovery ECO's figures from R27)
+   * - registers
+     - release 1.2's: ``ID`` 0x5C0A_0002, layer counters at 0x30 to 0x3C
+     - release 1.1's: ``ID`` 0x5C0A_0001, no layer counters
    * - ``clk`` period in ``scu_func.sdc``
      - 1,000 ps
      - 937.5 ps; scan port budgets 468.75 ps and the ``set_max_delay`` values 937.5 ps follow from it. Every other line is the same.
@@ -139,28 +148,28 @@ takes either grade.
      - release 1.0
      - equal to release 1.0 (888 of 888 pins compared by ``tests/handoff``)
    * - setup, func, SS (signoff)
-     - +3.6 ps closed, +3.9 ps after the Vt ECO
+     - +3.6 ps closed, +3.9 ps after the Vt ECO, +5.1 ps after Functional ECO 1
      - +9.5 ps closed, +5.2 ps after the Vt ECO, +5.2 ps after the recovery ECO
    * - hold, FF (signoff)
-     - +1.2 ps, +2.0 ps
+     - +1.2 ps, +2.0 ps, +7.0 ps after Functional ECO 1
      - +15.1 ps, +15.0 ps, +5.1 ps after the recovery ECO
    * - power on the workload, TT (signoff)
-     - 82.68 mW, 82.57 mW
+     - 82.68 mW, 82.57 mW, 82.61 mW after Functional ECO 1
      - 88.38 mW, 88.24 mW, 87.75 mW after the recovery ECO
    * - macro powers for IR drop
      - 3.0, 3.0 and 2.0 mW
      - 3.2, 3.2 and 2.14 mW (scaled by the clock)
    * - static IR drop, VDD and VSS (signoff)
-     - 1.75%, 1.86%
+     - 1.75%, 1.86% (1.75%, 1.85% after Functional ECO 1)
      - 1.86%, 1.98% (1.98% worst rail after the recovery ECO)
    * - Vt mix after the Vt ECO, SLVT / LVT / RVT (``tests/measure``)
-     - 2.3% / 5.7% / 92.0%
+     - 2.3% / 5.7% / 92.0%; 2.6% / 5.9% / 91.5% after Functional ECO 1
      - 2.2% / 6.6% / 91.2%; 2.5% / 7.4% / 90.1% after the recovery ECO
    * - logic leakage at SS, hot idle, before and after the Vt ECO
-     - 522.5 and 359.1 uW
+     - 522.5 and 359.1 uW; 381.2 uW after Functional ECO 1 (``tests/measure``, func mode, read in R26)
      - 685.2 and 420.9 uW; 413.1 uW after the recovery ECO (``tests/measure``, func mode)
    * - cells placed and routed, cell area
-     - 62,358, 9,846 um2
+     - 62,358, 9,846 um2; 63,379, 9,983 um2 after Functional ECO 1
      - 69,687, 10,420 um2; 61,636, 9,833 um2 after the recovery ECO
 
 Outline and pins
@@ -307,7 +316,8 @@ x of its first and last free track.
 
 The router of the block treats the channels as blockages, and the power grid
 places its M5 to M8 via stacks outside them. In the R11 database no M7 wire,
-via or supply stack of the block lies in a channel. Outside the channels M7
+via or supply stack of the block lies in a channel, and in release 1.2's GDS
+``tests/handoff`` finds no M7 shape in one (R28). Outside the channels M7
 carries the signal wires and grid stacks of the block, and M8 and M9 carry its
 supply straps. Your signals can therefore cross the block only in the
 channels.
@@ -358,23 +368,23 @@ from the bumps to the feed points may take only what the block leaves.
    :header-rows: 1
 
    * - rail
-     - drop in the block, R11
-     - worst place
+     - drop in the block, R25
+     - worst place (R28)
      - left for the SoC grid
    * - VDD
      - 1.75% (12.2 mV), estimate
      - output macro 1, east edge
      - 1.25% (8.8 mV)
    * - VSS
-     - 1.86% (13.0 mV), estimate
+     - 1.85% (13.0 mV), estimate
      - output macro 3, east edge
-     - 1.14% (8.0 mV)
+     - 1.15% (8.0 mV)
 
 Both drops are estimates. They rest on the macro powers that the
 specification sets for IR analysis and on the logic power of the workload
 simulation at TT, which leaves out glitch power. On that workload the block
-drew 82.7 mW at TT in R11, and 82.6 mW after the Vt recovery ECO in R14,
-also estimates, because the macro power comes from their typical views.
+drew 82.61 mW at TT in R25 (82.7 mW in R11, before the Vt recovery ECO),
+also an estimate, because the macro power comes from their typical views.
 
 Clocks
 ------
@@ -389,12 +399,14 @@ pins through ``BUFx8_ASAP7_75t_R`` (``clk``) and ``BUFx4_ASAP7_75t_R``
 The table gives the clock arrival at the register clock pins in the
 functional mode, counted from the clock pin with that driver. The insertion
 delay is the mean arrival, and the skew is the latest arrival less the
-earliest, over 11,495 registers on ``clk`` and 102 on ``ring_clk``. The last
+earliest, over 11,639 registers on ``clk`` and 102 on ``ring_clk``. The last
 column gives the largest distance from the mean of a register on a port path
-(753 registers on ``clk``, 96 on ``ring_clk``), which sign-off limits to 5% of
+(756 registers on ``clk``, 96 on ``ring_clk``), which sign-off limits to 5% of
 the period. The macro clock pins are not among these registers, and the
-macros enter the figures only as the load of their clock pins. None of these
-figures is marked as an estimate.
+macros enter the figures only as the load of their clock pins. The latest
+``clk`` registers are the 140 flops of the layer counters, clocked at 395 to
+421 ps at SS (R25), which no port path reaches. None of these figures is
+marked as an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -409,59 +421,59 @@ figures is marked as an estimate.
      - run
    * - ``clk``
      - SS, 0.63 V, 100 C
-     - 308
-     - 282
-     - 339
-     - 57
-     - 20.0
-     - R11
+     - 322.3
+     - 297.6
+     - 421.4
+     - 123.9
+     - 17.4
+     - R28
    * - ``clk``
      - TT, 0.70 V, 25 C
-     - 231
-     - 207
-     - 255
-     - 48
-     - 24.5
-     - R11
+     - 241.3
+     - 223.5
+     - 314.2
+     - 90.7
+     - 22.1
+     - R28
    * - ``clk``
      - FF, 0.77 V, 0 C
-     - 188
-     - 166
-     - 216
-     - 50
-     - 27.9
-     - R11
+     - 197.1
+     - 179.8
+     - 255.5
+     - 75.7
+     - 25.5
+     - R28
    * - ``ring_clk``
      - SS
-     - 157
-     - 154
-     - 160
-     - 5.7
-     - 2.9
-     - R11
+     - 166.6
+     - 162.3
+     - 171.0
+     - 8.7
+     - 4.4
+     - R28
    * - ``ring_clk``
      - TT
-     - 113
-     - 112
-     - 117
-     - 4.6
-     - 3.2
-     - R11
+     - 120.1
+     - 116.5
+     - 122.1
+     - 5.5
+     - 2.2
+     - R28
    * - ``ring_clk``
      - FF
-     - 91
-     - 88
-     - 94
-     - 6.2
-     - 3.4
-     - R11
+     - 95.7
+     - 92.6
+     - 97.1
+     - 4.5
+     - 1.5
+     - R28
 
 The port budgets count from the mean arrival at the registers of the block.
 Balance your clock tree so that the partner registers of each port are
 clocked at that time, which is the arrival at the ``clk`` pin plus the
-insertion delay. With these clocks R11 closes setup at SS with 3.6 ps of slack
-and hold at FF with 1.2 ps. The hold figure is an estimate, because its path
-ends at a data pin of a feature bank macro.
+insertion delay. With these clocks release 1.2 closes setup at SS with 5.1 ps
+of slack and hold at FF with 7.0 ps (R25). Neither path touches a macro, so
+neither figure is an estimate.
 
 Port budgets and registers
 --------------------------
@@ -650,31 +662,33 @@ domain. Each chain runs from ``scan_in[n]`` on the west edge to
 
    * - chains
      - clock
-     - flops, R11
-     - from ``scan_in`` to ``scan_out``
+     - flops, R28
+     - from ``scan_in`` to ``scan_out``, R28
    * - 0 to 15
      - ``clk``
-     - 718 (719 in chains 2, 7 and 11)
-     - inverts in chains 2, 7 and 11
+     - 727 (728 in chains 2, 7 and 11)
+     - inverts in every chain but 2, 7 and 11
    * - 16
      - ``ring_clk``
      - 100
      - does not invert
 
-The chains hold 11,591 scan flops in R11, and the six flops of the reset
-synchronizers stay plain flops outside them. ASAP7 scan flops have only a QN
-output, and the data inverts at each stage, so a chain of odd length inverts
-from end to end. The chain lengths and order follow the layout of each run.
-Take them from the release netlist. In R11 the shift mode closes setup at
-SS with 6.40 ns of slack, and ``tests/scan_shift`` shifts data through all
-17 chains of the final netlist without an error.
+The chains hold 11,735 scan flops in release 1.2 (R28; 11,591 in release
+1.0, whose chains 2, 7 and 11 held 719 flops and the others 718), and the six
+flops of the reset synchronizers stay plain flops outside them. ASAP7 scan
+flops have only a QN output, and the data inverts at each stage, so a chain
+of odd length inverts from end to end. The chain lengths and order follow the
+layout of each run. Take them from the release netlist. In R25 the shift
+mode closes setup at SS with 6.27 ns of slack, and in R28 ``tests/scan_shift``
+shifts data through all 17 chains of the final netlist without an error.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff/``. They are built
 from the checkout and are not kept in the repository. The release takes them
-from the routed database after the Vt recovery ECO.
+from the routed database after Functional ECO 1 since release 1.2, and
+release 1.0 took them from the database after the Vt recovery ECO.
 
 .. list-table::
    :header-rows: 1
@@ -723,17 +737,20 @@ models with propagated clocks. The port delays of ``scu_func.sdc`` count
 from the clock pin of one register near the mean clock arrival, which the SDC
 names as the reference pin. ``make handoff-check`` reads the views as you
 would and times a top around each model against the port budgets. In the
-shift mode OpenSTA leaves 6,270 endpoints behind the kit's clock gates
-unconstrained, because the ``ICGx1`` Liberty puts a condition on its clock
+shift mode OpenSTA leaves 6,410 endpoints of release 1.2 (R28) behind the
+kit's clock gates unconstrained, because the ``ICGx1`` Liberty puts a condition on its clock
 arc, and the check reports them without failing. The signoff command times
 them.
 
 Open items
 ----------
 
-* Both levels give ``SIGNOFF PASS`` in R14, the release run, with nothing
-  pending. The closed block passed 27 checks and the ECO database 28, its
-  ``frozen`` check among them.
-* Four mutants survive, and each is argued to be equivalent at the ports.
+* Release 1.2's three levels give ``SIGNOFF PASS`` with ``--release`` in
+  R25, the release run, with nothing pending: the closed block (``scu``)
+  passed 28 checks, the Vt recovery ECO's database (``scu_vt``) 29 and the
+  Functional ECO 1 database (``scu_eco1``) 29, the ``frozen`` check of both
+  ECOs among them.
+* Three mutants of release 1.2's RTL survive (four of release 1.0's), and
+  each is argued to be equivalent at the ports.
 * The SRAM macros have typical-only timing views and no layout in the kit.
   You merge their layouts into the GDS.

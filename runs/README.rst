@@ -265,6 +265,15 @@ and what it leaves, with one section for each release.
      - 0
      - 0 router markers, 0 DRC markers on all three
      - 9,833 um2, 61,636 cells (``scu_8533_rec``)
+   * - `R28 <r28-release-1.2-figures.rst>`_
+     - 8e98fe4, working checkout, empty build folder, 8 threads for the closed block, 14 for the ECOs
+     - release 1.2's ``scu_eco1`` built again to GDS and signed off with --release; its clock, scan, drop and hand-off figures for the integration notes
+     - +5.1 (signoff)
+     - 0
+     - +7.0 (signoff)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 9,983 um2, 63,379 cells
    * - `F1 <f1-function-checks.rst>`_
      - 77009bd
      - sign-off function group

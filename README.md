@@ -39,7 +39,11 @@ records: `runs/README.rst`. `runs/signoff.csv` holds the recorded figures.
 `scu`, `scu_vt`: R14 (`make signoff RECORD=1`, clean clone of 401db95); R25
 built both again with the same recorded figures and added the `--release`
 verdicts. `scu_eco1`: R25 (`make signoff RECORD=1 RELEASE=1`, clean clone of
-51fe5d3). Figures are the signoff command's unless a script is named.
+51fe5d3). Figures are the signoff command's unless a script is named. R28
+built `scu_eco1` again at 8e98fe4 for the integration notes' clock, scan and
+hand-off figures: the same layout picture, and `--release` gave `SIGNOFF
+PASS`, 30 passed, with its 15 recorded figures equal to R25's rows of
+`runs/signoff.csv` at the file's precision.
 
 | target | limit | `scu` | `scu_vt` | `scu_eco1` |
 |---|---|---|---|---|
@@ -159,7 +163,8 @@ evidence, detailed in `runs/releases.rst`:
   831 s at the defaults, alone on the machine, at 327ab4b in 1,000 s
   with `SCU_THREADS=4 SIGNOFF_JOBS=4`, beside a 10-thread route test, and at
   19eeb15 (release 1.3's commit) in 1,155 s with the same settings, beside
-  the release run's first make.
+  the release run's first make, and at 8e98fe4 in 1,112 s with the same
+  settings, beside R28's detailed route.
 
 ## Layout of the repository
 
