@@ -163,8 +163,9 @@ evidence, detailed in `runs/releases.rst`:
   831 s at the defaults, alone on the machine, at 327ab4b in 1,000 s
   with `SCU_THREADS=4 SIGNOFF_JOBS=4`, beside a 10-thread route test, and at
   19eeb15 (release 1.3's commit) in 1,155 s with the same settings, beside
-  the release run's first make, and at 8e98fe4 in 1,112 s with the same
-  settings, beside R28's detailed route.
+  the release run's first make, at 8e98fe4 in 1,112 s with the same
+  settings, beside R28's detailed route, and at e68ea35 in 761 s at the
+  defaults, alone on the machine.
 
 ## Layout of the repository
 
